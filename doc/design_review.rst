@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had no part
+in it and got only the requirements and the plan. Each finding came with a
+failing case, and the plan or the specification was changed as the table
+says. Rows 1 to 8 are serious. The last column names the testbench run,
+assertion, script or sign-off run in this repository that covers the row.
+Testbench runs are the ``+test=`` runs of ``tb/lonato_rvr_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The block divided ``clk`` for AXI4-Lite itself, so the chip's master
+       could run one ``clk`` cycle off. With opposite parity an AXI input
+       had 12.9032 - 12.8516 - 0.2 = -0.15 ns, and a core reset alone chose
+       the parity again.
+     - serious
+     - The chip gives ``clk_axi`` on ``s_axi_aclk``. Both clocks are created
+       on their ports, timed together and listed as related, and the
+       ``clk_axi`` tree is balanced to ``clk``.
+     - sign-off timing in ``func`` on the AXI ports and every crossing;
+       runs ``reset_core`` and ``core_reset_axi`` (AXI traffic across a core
+       reset)
+   * - 2
+     - Bank A read and written in the same cycles: the T2 spectrum was
+       written at about 106-137 while the inverse pass read bank A from 105.
+     - serious
+     - T1 spectrum to bank A, T2 to bank B, recohered output written after
+       each bank's reads, one free cycle at every hand-over, and the
+       schedule derived from the pass latency (specification, Lane
+       schedule).
+     - the one-access assertion in every SRAM wrapper, in every run; run
+       ``workload`` (back-to-back recovered gates, weak beats against the
+       model)
+   * - 3
+     - Weak-trip pairing from bit-reversed output needed 63 reads in 32
+       cycles.
+     - serious
+     - Inverse output written in natural order to both banks, then a paired
+       pass reads one word of each bank per cycle.
+     - runs ``workload`` and ``gaps`` (every weak beat of the cases
+       ``recovered`` and ``mixed`` against the model)
+   * - 4
+     - A load that the source stalls mid-gate ran into the previous gate's
+       paired samples, which had no stall path.
+     - serious
+     - The paired pass waits and runs only while the autocorrelator is not
+       loading.
+     - run ``gaps`` (``smp_valid`` gaps inside gates with recovered gates in
+       flight)
+   * - 5
+     - With 256 slots full, a new gate's strong beat waited behind 255
+       others, about 223 cycles after its last beat.
+     - serious
+     - Admission only while fewer than N = 24 strong beats are undelivered,
+       N derived from the 80-cycle budget; weak beats never hold back a
+       strong beat.
+     - run ``stall`` (``FIGURE stall_latency_cycles``), run ``workload``
+       (``FIGURE single_trip_latency_cycles``)
+   * - 6
+     - A code-table write at cycle 120 left a gate's strong trip cohered with
+       the old code and its weak trip with the new one.
+     - serious
+     - Two table banks, a commit register, a bank bit carried by each gate;
+       see also row 16.
+     - runs ``tables`` and ``reset_axi``
+   * - 7
+     - The outline was sized before scan: 15,000 flip-flops at 14.5 um2 more
+       each push 62% to about 67%.
+     - serious
+     - The outline is sized from the first synthesis with every flip-flop
+       counted as a scan flip-flop.
+     - ``scripts/check_floorplan.py`` in CI (utilization at the floorplan)
+   * - 8
+     - The centre strip (1,510 um with gaps) did not fit the east half and
+       covered the ``mom_`` pins.
+     - serious
+     - Centre strip from about x = 680 um to 2,190 um, ``mom_`` pins and the
+       output register above it on the east edge.
+     - floorplan script (macros and pins placed by query),
+       ``scripts/check_floorplan.py`` and ``signoff run --early`` in CI
+   * - 9
+     - A core reset in mid-gate misframed every later gate, since framing
+       was only a beat count.
+     - minor
+     - ``smp_last`` marks the last beat and a gate of the wrong length is
+       counted and dropped; row 19 removed the discard rule that came with
+       this fix.
+     - runs ``length`` and ``reset_core`` (a core reset at each beat)
+   * - 10
+     - Decision window too short: sums, scaling, power, compare and ratio
+       take about 12 cycles, not 4.
+     - minor
+     - Decision budgeted at 12 cycles, sums copied to decision registers.
+     - run ``workload`` (``FIGURE single_trip_latency_cycles`` against 80)
+   * - 11
+     - One-cycle port conflicts at bank hand-overs.
+     - minor
+     - One free cycle at every hand-over in a macro.
+     - the one-access assertion in every SRAM wrapper
+   * - 12
+     - ``LANES`` = 3 has no place in the floorplan.
+     - minor
+     - The floorplan is redesigned if the first synthesis moves ``LANES``.
+     - the first synthesis count and the decision in the run records
+   * - 13
+     - The block takes the whole 3% drop, leaving none for the chip's
+       TopMetal2.
+     - minor
+     - None. The 3% is the block's own limit at its pins; the feed points
+       model the chip's TopMetal2 crossings.
+     - sign-off ``ir`` with the feed points of the integration notes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The decision never checked that a weak trip exists. A single-trip
+       gate at 20 dB SNR has about 16 dB between its strong trip and the
+       noise in another trip's lag sums, so it was recovered, held a lane
+       for the recovery path and sent a false weak beat.
+     - serious
+     - A weak trip must pass a floor from R0 and the gate's noise entry
+       before the ratio test (specification, Decision).
+     - run ``workload`` (noisy and noise-only gates in the single-trip
+       throughput, their beats against the model); the model's own tests
+   * - 15
+     - The plan paired the lags the wrong way round for the stated pulse
+       order, swapping R(T1) and R(T2) and so the velocity.
+     - serious
+     - The beat's time order is stated. R(T2) is formed within a beat and
+       R(T1) across beats.
+     - the model's lag-order test on samples from pulse times; every case
+       is generated from pulse times
+   * - 16
+     - Writes to the idle bank after a commit changed tables that gates in
+       flight still used, and a register reset cleared that bank.
+     - serious
+     - Banked writes are refused with SLVERR while a commit is pending or a
+       gate uses the idle bank (``STATUS.BUSY``); a register reset keeps
+       both banks.
+     - run ``tables`` (write while busy), run ``reset_axi``
+   * - 17
+     - An asynchronous reset of one domain changed flip-flops that the other
+       domain samples, so a running domain could go metastable.
+     - serious
+     - Every flip-flop that launches a path into the other domain is reset
+       synchronously; the core's reset reaches the register block through
+       a synchronizer.
+     - runs ``reset_axi`` and ``reset_both`` (a reset in each cycle of a
+       transfer); a structural check on the netlist is still open
+   * - 18
+     - Hold between the two clock pins was closed without the skew the chip
+       may leave between them.
+     - serious
+     - The integration notes allow 150 ps, and the constraints add it to the
+       uncertainty between ``clk`` and ``clk_axi`` in both directions.
+     - sign-off ``sdc`` and ``slack`` in ``func``
+   * - 19
+     - The discard rule after a core reset dropped a complete, valid first
+       gate.
+     - minor
+     - Rule removed; framing starts at the first beat after reset and the
+       length check drops a partial gate.
+     - runs ``length`` and ``reset_core``
