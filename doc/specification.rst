@@ -180,7 +180,7 @@ estimate. ``lg(v)`` is the piecewise-linear base-2 logarithm in units of
 1/256 octave: for ``v`` >= 1 with ``e`` the position of its leading one,
 ``lg(v) = 256*e + (((v << 8) >> e) & 255)``, and ``lg(0) = 0``.
 
-For each trip ``S[m] = amag(R1[m]) + amag(R2[m])``. The strong trip ``s`` is
+For each trip ``S[m] = amag(R2[m])``. The strong trip ``s`` is
 the trip with the largest ``S`` and the weak trip ``w`` the largest of the
 others (the lower trip number wins a tie). With ``N`` the gate's noise
 entry, ``Ls = lg(S[s])``, ``Lw = lg(S[w])``, ``L0 = lg(R0)``,
@@ -192,13 +192,19 @@ entry, ``Ls = lg(S[s])``, ``Lw = lg(S[w])``, ``L0 = lg(R0)``,
     weak_censored = floor_ok and not ratio_ok
 
 ``WEAK_FLOOR`` (signed) and ``RECOVERY_LIMIT`` (unsigned) come from the
-gate's table bank. The floor rejects a weak trip whose coherent power is
-only the noise of the strong trip's lag products. For example, a
-single-trip gate at 20 dB SNR (signal 100, noise 1) gives about
-``S[w]`` = 176, so ``2*Lw`` is 14.9 octaves against ``Ln + L0`` = 12.7
-octaves, and a noise-only gate gives about 7.2 against 6. A weak trip 10 dB
-under the strong one gives about 18.6 against 12.7. A ``WEAK_FLOOR`` of 4
-octaves (1024) separates these cases.
+gate's table bank. Only R(T2) enters ``S``, because its 32 products span
+whole periods of the code, so the code cancels every other trip from it.
+R(T1) has 31 products and keeps one product of every other trip, about
+5 octaves under the strong trip, which would look like a weak trip.
+
+The floor rejects a weak trip whose coherent power is only the noise of the
+strong trip's lag products. For example, a single-trip gate at 20 dB SNR
+(signal 100, noise 1) has a noise part of about 14 in each product of
+another trip, so ``S[w]`` is about 88 and ``2*Lw`` about 12.9 octaves
+against ``Ln + L0`` = 12.7 octaves. A noise-only gate gives about 5.3
+against 6. A weak trip 10 dB under that strong one gives ``S[w]`` of about
+320 and 16.6 octaves. A ``WEAK_FLOOR`` of 2 octaves (512) separates these
+cases.
 
 Cohering, window and forward pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +239,7 @@ with the twiddle ``(wr, wi)`` of exponent ``e = i << t``::
 
 that is, for ``e`` = 0 to 15, ``wr`` = 16384, 16069, 15137, 13623, 11585,
 9102, 6270, 3196, 0, -3196, -6270, -9102, -11585, -13623, -15137, -16069 and
-``wi = -wr[(e + 8) & 15]`` for ``e`` < 8 and ``wi = wr[e - 8]`` for ``e`` >= 8.
+``wi = wr[e + 8]`` for ``e`` < 8 and ``wi = -wr[e - 8]`` for ``e`` >= 8.
 After the five stages, ``x[j]`` holds bin ``rev(j)``, where ``rev`` reverses
 the five bits of ``j``, and the engine emits ``x[0..31]`` in that order.
 The RTL may skip the multiply where the result is the same (``e`` = 0 and
@@ -332,13 +338,14 @@ computed with ``N1 = N2 = 0`` and the flag ``dealias_invalid`` is set.
 
 Power, noise test and width::
 
-    power       = M1 + (28*256 if the kind is weak else 0), clipped to 16383
+    power       = M1 - (1024 if the kind is weak else 0), clipped to 0
     below_noise = power < lg(N) + SNR_THRESHOLD
     width       = min(255, max(0, M1 - M2))
 
-The weak trip's power adds 28 octaves to undo the 1/512 window scale and
-the 1/32 round trip of its samples (squared); the window's own loss is not
-removed. The notch centre of a strong trip is::
+The weak trip's samples carry a gain of ``W/512`` from the window and
+1/32 from the round trip, which is 4 for a window weight of 1.0 (65536), so
+its power drops 4 octaves (1024) to refer it to the input. The window's own
+loss is not removed. The notch centre of a strong trip is::
 
     cn = ((5*v + 128) >>> 8) & 31
 
