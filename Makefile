@@ -1,0 +1,72 @@
+# Lonato-RVR build
+
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+RTL_FILES ?= rtl/files.f
+KIT_DIR := build/kit
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+export THREADS FLOW_DIR
+
+STAMP := $(PYTHON) flow/stamp.py
+KIT := $(KIT_DIR)/kit.tcl
+COMMON := --in flow/common.tcl --in flow/settings.tcl --in $(KIT)
+CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
+
+.PHONY: all kit synth floorplan place image check signoff-early FORCE
+all: place image check
+
+# kit set-up
+kit: $(KIT_DIR)/kit.stamp
+$(KIT_DIR)/kit.stamp: FORCE
+	@$(STAMP) $@ --in flow/kit_setup.py --log $(KIT_DIR)/kit_setup.log -- $(PYTHON) flow/kit_setup.py $(KIT_DIR)
+
+# synthesis
+synth: $(FLOW_DIR)/synth/cells.stamp
+$(FLOW_DIR)/synth/synth.stamp: $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(FLOW_DIR)/synth
+	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(RTL_FILES) $(CONSTRAINTS) --log $(FLOW_DIR)/synth/synth.log \
+	    -- $(SYNTH_RUN) $(KIT) $(RTL_FILES) constraints/flow.sdc $(FLOW_DIR)/synth $(THREADS)
+$(FLOW_DIR)/synth/cells.stamp: $(FLOW_DIR)/synth/synth.stamp FORCE
+	@$(STAMP) $@ --in flow/count_cells.py --in $(FLOW_DIR)/synth/lonato_rvr.v --in $(KIT) \
+	    -- sh -c '$(PYTHON) flow/count_cells.py $(FLOW_DIR)/synth/lonato_rvr.v \
+	    $$(sed -n "s/^set kit(lib,slow) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--lib &/g") -o $(FLOW_DIR)/synth/cells.txt'
+
+# layout stages, each from the database of the one before
+define stage
+$(FLOW_DIR)/$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ --in flow/$(3).tcl $$(COMMON) $(4) --log $(FLOW_DIR)/$(1).log -- $$(PNR_RUN) flow/$(3).tcl
+endef
+
+$(eval $(call stage,1_floorplan,$(FLOW_DIR)/synth/synth.stamp,floorplan,$(CONSTRAINTS) --in $(FLOW_DIR)/synth/lonato_rvr.v))
+$(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.stamp,macros,--in $(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.stamp,pins,--in $(FLOW_DIR)/2_macros.odb))
+$(eval $(call stage,4_scan_swap,$(FLOW_DIR)/3_pins.stamp,scan_swap,--in $(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_power,$(FLOW_DIR)/4_scan_swap.stamp,power,--in $(FLOW_DIR)/4_scan_swap.odb))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_power.stamp,global_place,$(CONSTRAINTS) --in $(FLOW_DIR)/5_power.odb))
+$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.stamp,scan_stitch,--in $(FLOW_DIR)/6_global_place.odb --in $(FLOW_DIR)/synth/synchronizers.txt))
+$(eval $(call stage,8_detail_place,$(FLOW_DIR)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(FLOW_DIR)/7_scan_stitch.odb))
+$(eval $(call stage,9_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+
+floorplan: $(FLOW_DIR)/5_power.stamp
+place: $(FLOW_DIR)/9_place_report.stamp
+
+# picture of the placed layout
+image: $(FLOW_DIR)/place.stamp
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/8_detail_place.stamp FORCE
+	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/8_detail_place.def --log $(FLOW_DIR)/image.log \
+	    -- env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/image.tcl
+
+# floorplan and scan targets of the placed layout
+check: $(FLOW_DIR)/8_detail_place.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --settings flow/settings.tcl \
+	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
+
+# sign-off's early checks on the placed layout
+signoff-early: $(FLOW_DIR)/8_detail_place.stamp
+	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
+
+FORCE:

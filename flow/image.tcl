@@ -1,0 +1,20 @@
+# Picture of the placed layout
+
+source build/kit/kit.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach lef $kit(macro_lefs) {
+    read_lef $lef
+}
+read_def $flow_dir/8_detail_place.def
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/Metal5" visible false
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopMetal2" visible false
+save_image -resolution 2.0 $flow_dir/place.png
