@@ -404,13 +404,13 @@ def test_stream_framing_and_switch():
 
 
 def test_case_files_match_generator():
-    for build in (generate.case_single, generate.case_recovered, generate.case_mixed,
-                  generate.case_tables, generate.case_noise):
+    for build in generate.CASES:
         case = build()
         folder = generate.HERE / case.name
         if not folder.is_dir():
             pytest.fail(f"{folder} missing, run tests/cases/generate.py")
         result = case.run()
+        generate.check(case, [model.unpack_moment_beat(word) for word in result.strong])
         expected = {"expect_strong.hex": (result.strong, 32), "expect_weak.hex": (result.weak, 32)}
         for name, (words, digits) in expected.items():
             lines = (folder / name).read_text().split("\n")
