@@ -5,18 +5,21 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= rtl/files.f
 KIT_DIR := build/kit
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
 include tools/tools.mk
+include tools/verify.mk
 
 export THREADS FLOW_DIR
 
 STAMP := $(PYTHON) flow/stamp.py
 KIT := $(KIT_DIR)/kit.tcl
-COMMON := --in flow/common.tcl --in flow/settings.tcl --in $(KIT)
+COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --in $(KIT)
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
-.PHONY: all kit synth floorplan place image check signoff-early FORCE
+.PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
+	insertion clock-slew rc-correlation margins FORCE
 all: place image check
 
 # kit set-up
@@ -51,8 +54,28 @@ $(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.stamp,scan_stitch,-
 $(eval $(call stage,8_detail_place,$(FLOW_DIR)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(FLOW_DIR)/7_scan_stitch.odb))
 $(eval $(call stage,9_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
 
+$(eval $(call stage,10_cts,$(FLOW_DIR)/8_detail_place.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb))
+$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb))
+
 floorplan: $(FLOW_DIR)/5_power.stamp
 place: $(FLOW_DIR)/9_place_report.stamp
+cts: $(FLOW_DIR)/10_cts.stamp
+groute: $(FLOW_DIR)/11_global_route.stamp
+route: $(FLOW_DIR)/12_detail_route.stamp
+final: gds $(FLOW_DIR)/final.stamp
+
+# GDS of the routed layout, merged with the cell and SRAM layouts
+gds: $(FLOW_DIR)/gds.stamp
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
+	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(FLOW_DIR)/final.def --log $(FLOW_DIR)/gds.log \
+	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(FLOW_DIR)/final.def -o $(FLOW_DIR)/final.gds
+
+# picture of the routed layout
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
+	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/final.def --log $(FLOW_DIR)/final_image.log \
+	    -- env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png \
+	    $(OPENROAD) -exit -no_init flow/image.tcl
 
 # picture of the placed layout
 image: $(FLOW_DIR)/place.stamp
@@ -65,8 +88,36 @@ check: $(FLOW_DIR)/8_detail_place.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --settings flow/settings.tcl \
 	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
 
+# measurements of the routed layout, with its extracted parasitics
+FINAL := DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef
+
+insertion: $(FLOW_DIR)/12_detail_route.stamp
+	@status=0; for corner in slow typ fast; do \
+	    log=$(FLOW_DIR)/insertion_$$corner.log; \
+	    $(FINAL) CORNER=$$corner $(PNR_RUN) scripts/insertion_delay.tcl > $$log 2>&1 || status=1; \
+	    grep '^insertion_delay\|^clock\|^clk\|rror' $$log; \
+	done; exit $$status
+
+clock-slew: $(FLOW_DIR)/12_detail_route.stamp
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	    log=$(FLOW_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    $(FINAL) CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep '^clock_slew\|rror' $$log; \
+	done; done; exit $$status
+
+rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
+	$(PYTHON) scripts/rc_correlation.py --pnr "$(PNR_RUN)" --flow $(FLOW_DIR) --kit $(KIT)
+
+margins: $(FLOW_DIR)/12_detail_route.stamp
+	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
+
 # sign-off's early checks on the placed layout
 signoff-early: $(FLOW_DIR)/8_detail_place.stamp
 	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
 
 FORCE:
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/run_ci.sh

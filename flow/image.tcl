@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a layout, the placed one unless LAYOUT and PICTURE name others
 
 source build/kit/kit.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
@@ -8,7 +8,9 @@ read_lef $kit(cell_lef)
 foreach lef $kit(macro_lefs) {
     read_lef $lef
 }
-read_def $flow_dir/8_detail_place.def
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$flow_dir/8_detail_place.def"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$flow_dir/place.png"}]
+read_def $layout
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -17,4 +19,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/Metal5" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
-save_image -resolution 2.0 $flow_dir/place.png
+save_image -resolution 2.0 $picture

@@ -117,10 +117,11 @@ def main():
     cell_lef = find(platform / "lef" / "sg13g2_stdcell.lef")
     cell_gds = find(platform / "gds" / "sg13g2_stdcell.gds")
 
-    # macro views: the platform's where it has them, else the kit's own
+    # The kit's own macro views. The platform's copy of the 256x48 Liberty gives A_DOUT a capacitance limit of
+    # 6.4e-14 pF, which repair then meets with a buffer on every SRAM read path.
     macro_lefs, macro_gds, macro_libs = [], [], {corner: [] for corner in CORNERS}
     for macro in MACROS:
-        home = platform if (platform / "lef" / f"{macro}.lef").is_file() else sram
+        home = sram
         macro_lefs.append(find(home / "lef" / f"{macro}.lef"))
         macro_gds.append(find(home / "gds" / f"{macro}.gds"))
         for corner, (_, sram_corner) in CORNERS.items():

@@ -1,7 +1,7 @@
 # Timing of the placed layout
 
 source flow/common.tcl
-load_stage 8_detail_place
+load_stage_corners 8_detail_place
 read_constraints
 estimate_parasitics -placement
 
@@ -50,5 +50,6 @@ while {[llength $level]} {
 puts "place_report: scan_en reaches $sinks pins through $buffers buffers and inverters in [expr {$depth - 1}] levels, widest net $widest loads"
 
 report_design_area
+write_slack_report 9_place_report placement
 report_worst_slack -max
 report_tns

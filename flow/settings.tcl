@@ -61,3 +61,32 @@ set axi_chain 7
 
 # placement
 set place_density 0.68
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.15
+# SRAM clock pins are fed this much ahead of the mean register, from a tap buffer at each macro's pin.
+set macro_clock_advance 0.5
+set macro_tap_buffer sg13g2_buf_8
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_tolerance 0.05
+
+# Setup margin that each stage keeps for the stages after it, and the hold margin of every repair (ns). The
+# setup margins cover what each stage has read above the extracted slack of the routed block (up to 0.11 ns at
+# placement, 0.30 after the tree and 0.10 on global routes), and the repairs after the tree and on global
+# routes aim at them.
+set setup_margin_place 0.2
+set setup_margin_cts 0.4
+set setup_margin_global_route 0.15
+set hold_margin 0.1
+
+# global routing
+# Capacity kept back on each layer. Metal2 and Metal3 also carry the way into cell pins, so the router gets fewer
+# of their tracks. West of the centre strip a few gcells stay above these shares (13 tracks in all, with free
+# tracks left); at 0.65 and 0.5 there were 105.
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed routing
+set antenna_rounds 3

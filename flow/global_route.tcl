@@ -1,0 +1,44 @@
+# Global routing, antenna diodes and repair on the routes
+
+source flow/common.tcl
+load_stage_corners 10_cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $kit(dont_use)
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
+global_route -congestion_report_file $flow_dir/11_global_route_congestion.rpt -verbose
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $flow_dir/11_global_route_antennas.txt
+
+# repair on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_global_route
+unset_dont_use $kit(hold_cells)
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $kit(dont_use)
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_slack_report 11_global_route "global route"
+
+# worst setup paths at the slow corner, for the correlation of estimated and extracted delays
+set worst {}
+foreach group {clk clk_axi} {
+    lappend worst {*}[find_timing_paths -path_delay max -scenes slow -path_group $group -group_path_count 1000 \
+        -endpoint_path_count 1]
+}
+write_paths $worst $flow_dir/11_global_route_paths.txt
+
+save_stage 11_global_route

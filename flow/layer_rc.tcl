@@ -1,0 +1,16 @@
+# Wire values of the estimates, per um in kohm and pF, fitted to OpenRCX extraction of the routed block
+# The platform's figures put Metal2 and Metal3 at 3 to 6 times the extracted resistance and Metal5 at two
+# thirds of its capacitance. make rc-correlation fits these again and checks the path delays against them.
+set_layer_rc -layer Metal2 -resistance 4.47E-04 -capacitance 1.350E-04
+set_layer_rc -layer Metal3 -resistance 4.45E-04 -capacitance 1.609E-04
+set_layer_rc -layer Metal4 -resistance 4.34E-04 -capacitance 1.550E-04
+set_layer_rc -layer Metal5 -resistance 4.36E-04 -capacitance 1.332E-04
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.366E-04
+
+# Cuts as in the technology LEF, which the fit of Via1 to Via4 (20.0 ohm) confirms
+set_layer_rc -via Via1 -resistance 2.0E-02
+set_layer_rc -via Via2 -resistance 2.0E-02
+set_layer_rc -via Via3 -resistance 2.0E-02
+set_layer_rc -via Via4 -resistance 2.0E-02
+set_layer_rc -via TopVia1 -resistance 4.0E-03
+set_layer_rc -via TopVia2 -resistance 2.2E-03
