@@ -7,10 +7,14 @@ patience = 3
 
 related_clocks = [["clk", "clk_axi"]]
 
+# the flow's output folder; a run on a copied layout names its own with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/lonato_rvr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/lonato_rvr.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -79,3 +83,13 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 6.4]
 output_ns = [0.0, 6.4]
+
+[[allow]]
+what = "constant_output"
+names = ["mom_data*", "scan_out*"]
+reason = "mom_data[69:0] are the moment beat's reserved zero bits (interface specification, Moment beat); scan_out is tied low until the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata*", "scan_in*"]
+reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says; scan_in is read only once the chains are stitched"
