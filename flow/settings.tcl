@@ -73,7 +73,7 @@ set clock_balance_tolerance 0.05
 
 # Setup margin that each stage keeps for the stages after it, and the hold margin of every repair (ns). The
 # setup margins cover what each stage has read above the extracted slack of the routed block (up to 0.11 ns at
-# placement, 0.30 after the tree and 0.10 on global routes), and the repairs after the tree and on global
+# placement, 0.35 after the tree and 0.10 on global routes), and the repairs after the tree and on global
 # routes aim at them.
 set setup_margin_place 0.2
 set setup_margin_cts 0.4
