@@ -5,7 +5,7 @@ set utilization 0.62
 set aspect 1.3
 set scan_extra_um2 14.5
 # A frozen outline as {width height} of the core in um; empty derives it from the netlist.
-set core_size {}
+set core_size {2634.70 2029.80}
 set die_margin_x 10.08
 set die_margin_y 11.34
 
