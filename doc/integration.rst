@@ -37,10 +37,14 @@ Power
 The block's VDD and VSS pins are its vertical TopMetal1 straps. We assume
 the chip's TopMetal2 grid runs horizontally over the block with one VDD and
 one VSS strap, each 10 um wide, in every 200 um of height, and with the
-5 um spacing of the kit's TM2.bR rule between straps that run side by side.
-The block is fed where those straps cross its TopMetal1 straps, and the
-static IR-drop figure of the sign-off run uses exactly those crossings as
-feed points. The block's limit is 3% per rail at its pins. A chip grid of a
+5 um spacing of the kit's TM2.bR rule between straps that run side by side:
+VDD strap centres at 100 + 200 k um and VSS strap centres at 115 + 200 k um
+above the block's lower die edge. The block is fed where those straps cross
+its TopMetal1 straps of the same net (35 straps of each net, 10 rows, 350
+feed points a net), and the static IR-drop figure of the sign-off run uses
+exactly those crossings as feed points (``signoff/feed_points.toml``, made by
+``make feed-points`` from the power grid). The block draws nothing on
+TopMetal2; ``make tm2-spacing`` measures the TM2.bR spacing in its GDS. The block's limit is 3% per rail at its pins. A chip grid of a
 different pitch changes the feed points and the figure.
 
 Test

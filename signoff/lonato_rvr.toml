@@ -1,5 +1,5 @@
 # Lonato-RVR sign-off configuration of the implementation
-include = "signoff/lonato_rvr.limits.toml"
+include = ["signoff/lonato_rvr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 # a flat block of about 100,000 cells runs each tool for longer than the defaults allow
