@@ -19,7 +19,7 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
-	insertion clock-slew rc-correlation margins FORCE
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table signoff FORCE
 all: place image check
 
 # kit set-up
@@ -110,6 +110,29 @@ rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
 
 margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
+
+# TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
+tm2-spacing: $(FLOW_DIR)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --self-test $(FLOW_DIR)/tm2_self_test.gds $(FLOW_DIR)/final.gds
+
+# IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
+feed-points: $(FLOW_DIR)/5_power.stamp
+	$(PYTHON) scripts/feed_points.py --def $(FLOW_DIR)/5_power.def -o $(FLOW_DIR)/feed_points.toml
+	diff -u signoff/feed_points.toml $(FLOW_DIR)/feed_points.toml
+
+# slack, utilization, overflow and router DRC of each stage
+stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/9_place_report.stamp
+	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
+
+# Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
+# runs even if one before it failed, and the target fails if any did.
+SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim stage-table
+signoff: final gds place
+	@status=0; \
+	signoff run signoff/lonato_rvr.toml --out build/signoff || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; $(MAKE) --no-print-directory $$step DATABASE=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$step FAILED"; }; \
+	done; exit $$status
 
 # sign-off's early checks on the placed layout
 signoff-early: $(FLOW_DIR)/8_detail_place.stamp
