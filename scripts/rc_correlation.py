@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Holds the flow's per-layer wire values and its global-route delays to OpenRCX extraction of the routed layout."""
+"""Holds the flow's per-layer wire values and its global-route delays to OpenRCX extraction of the routed layout.
+
+Resistance is fitted per layer against the routed wire lengths. Capacitance is fitted against the lengths that
+the global-route estimate itself counts on each layer (one estimate per layer with a unit value there), by
+least squares of each signal net's relative error, so that the estimate of a net's wire capacitance matches its
+extraction. The check then compares the data path delays of the 1,000 worst global-route setup paths, estimated
+with the committed values, with the same paths on OpenRCX parasitics.
+"""
 
 import argparse
 import os
@@ -14,6 +21,9 @@ import numpy
 LIMIT_PCT = 5.0
 PATHS = 1000
 SHORTEST_NET_UM = 20.0
+# nets below this extracted capacitance (fF) count as this much in the relative fit
+SMALLEST_NET_FF = 0.1
+ESTIMATED_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
 def run(command, env, log):
@@ -127,43 +137,65 @@ def main():
         {"DATABASE": str(args.flow / f"{args.database}.odb"), "SPEF": str(spef), "PATHS": str(estimated),
          "RC_DIR": str(folder), "FLOW_DIR": str(args.flow)}, folder / "rc_correlation.log")
 
-    # per-layer fit: a net's capacitance and summed resistance against its length on each layer
+    # resistance per layer: a net's summed resistance against its routed length on each layer
     layers, lengths = wire_lengths(folder / "wire_length.txt")
     extracted = spef_nets(spef)
     special = set(name.replace("\\", "") for name in (folder / "special_nets.txt").read_text().split())
-    rows, capacitance, resistance = [], [], []
+    rows, resistance = [], []
     for name, (by_layer, vias) in lengths.items():
         total = sum(by_layer.values())
         if name in special or name not in extracted or total < SHORTEST_NET_UM:
             continue
         weight = 1.0 / total
         rows.append([by_layer[layer] * weight for layer in layers] + [vias * weight])
-        capacitance.append(extracted[name][0] * weight)
         resistance.append(extracted[name][1] * weight)
     if len(rows) < 1000:
         sys.exit(f"rc_correlation: FAIL only {len(rows)} nets could be fitted")
     used = [index for index, layer in enumerate(layers) if sum(row[index] for row in rows) > 0]
     matrix = numpy.array(rows)
-    fit_c = positive_fit(matrix[:, used], numpy.array(capacitance))
     fit_r = positive_fit(matrix[:, used + [len(layers)]], numpy.array(resistance))
+    r_by_layer = {layers[index]: fit_r[position] for position, index in enumerate(used)}
+
+    # capacitance per layer: each net's extracted capacitance against the lengths that the estimate counts
+    counted = {}
+    for layer in ESTIMATED_LAYERS:
+        unit_spef = folder / f"estimate_{layer}.spef"
+        run(shlex.split(args.pnr) + ["scripts/rc_estimate.tcl"],
+            {"DATABASE": str(args.flow / "11_global_route.odb"), "SPEF": str(unit_spef), "UNIT_LAYER": layer,
+             "LAYERS": " ".join(ESTIMATED_LAYERS)}, folder / f"estimate_{layer}.log")
+        counted[layer] = spef_nets(unit_spef)
+        unit_spef.unlink()
+    names = [name for name in extracted
+             if name not in special and all(name in counted[layer] for layer in ESTIMATED_LAYERS)]
+    if len(names) < 1000:
+        sys.exit(f"rc_correlation: FAIL only {len(names)} nets have both an estimate and an extraction")
+    matrix = numpy.array([[counted[layer][name][0] for layer in ESTIMATED_LAYERS] for name in names])
+    target = numpy.array([extracted[name][0] for name in names])
+    weight = 1.0 / numpy.maximum(target, SMALLEST_NET_FF)
+    fit_c = positive_fit(matrix * weight[:, None], target * weight)
+    c_by_layer = dict(zip(ESTIMATED_LAYERS, fit_c))
+    fitted_error = 100.0 * (matrix @ fit_c - target) / numpy.maximum(target, SMALLEST_NET_FF)
 
     values = flow_values(kit["rc"].strip())
     values.update(flow_values("flow/layer_rc.tcl") if Path("flow/layer_rc.tcl").is_file() else {})
-    table = ["layer R_flow R_openrcx C_flow C_openrcx"]
+    table = ["layer R_flow R_openrcx C_flow C_fitted"]
     fitted = []
-    print(f"rc_correlation: {len(rows)} nets fitted; R in ohm/um, C in fF/um (coupling counted to ground)")
-    print(f"{'layer':10} {'R flow':>9} {'R OpenRCX':>10} {'error':>7} {'C flow':>8} {'C OpenRCX':>10} {'error':>7}")
-    for position, index in enumerate(used):
-        layer = layers[index]
+    print(f"rc_correlation: R of {len(rows)} routed nets and C of {len(names)} estimated nets fitted; "
+          "R in ohm/um, C in fF/um of estimated length (coupling counted to ground)")
+    print(f"{'layer':10} {'R flow':>9} {'R OpenRCX':>10} {'error':>7} {'C flow':>8} {'C fitted':>9} {'error':>7}")
+    for layer in ESTIMATED_LAYERS:
         flow_r, flow_c = values.get(layer, (float("nan"), float("nan")))
-        resistance, capacitance = fit_r[position], fit_c[position]
+        resistance, capacitance = r_by_layer.get(layer, 0.0), c_by_layer[layer]
         error_r = f"{100.0 * (flow_r - resistance) / resistance:6.1f}%" if resistance > 0 else "   n/a"
         error_c = f"{100.0 * (flow_c - capacitance) / capacitance:6.1f}%" if capacitance > 0 else "   n/a"
-        print(f"{layer:10} {flow_r:9.3f} {resistance:10.3f} {error_r} {flow_c:8.4f} {capacitance:10.4f} {error_c}")
+        print(f"{layer:10} {flow_r:9.3f} {resistance:10.3f} {error_r} {flow_c:8.4f} {capacitance:9.4f} {error_c}")
         table.append(f"{layer} {flow_r:.4f} {resistance:.4f} {flow_c:.5f} {capacitance:.5f}")
-        if resistance > 0 and capacitance > 0:
-            fitted.append(f"set_layer_rc -layer {layer} -resistance {resistance / 1e3:.5E} -capacitance {capacitance / 1e3:.5E}")
+        kept_r = resistance if resistance > 0 else flow_r
+        fitted.append(f"set_layer_rc -layer {layer} -resistance {kept_r / 1e3:.3E} -capacitance {capacitance / 1e3:.4E}")
     print(f"{'via':10} {'':9} {fit_r[-1]:10.3f}   ohm a cut, one value for Via1 to Via4")
+    spread = numpy.abs(fitted_error)
+    print(f"rc_correlation: net capacitance of the fitted estimate against extraction: mean error {spread.mean():.1f}%, "
+          f"median {numpy.median(spread):.1f}%")
     (folder / "layer_rc.txt").write_text("\n".join(table) + "\n")
     (folder / "fitted_rc.tcl").write_text("\n".join(fitted) + "\n")
     print(f"rc_correlation: fitted values in {folder / 'fitted_rc.tcl'}")
