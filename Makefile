@@ -19,7 +19,7 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
-	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table signoff FORCE
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views signoff FORCE
 all: place image check
 
 # kit set-up
@@ -110,6 +110,19 @@ rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
 
 margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
+
+# hand-off views in build/views: GDS, netlist, SPEF, functional SDC, LEF abstract and one Liberty model a corner,
+# each corner in a session of its own
+views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
+	@mkdir -p build/views
+	@for view in lef sdc; do \
+	    VIEW=$$view $(PNR_RUN) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; \
+	done
+	@for corner in slow typ fast; do \
+	    VIEW=lib CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/views/lib_$$corner.log 2>&1 \
+	        || { tail -20 build/views/lib_$$corner.log; exit 1; }; \
+	done
+	@ls -l build/views | grep -v '\.log$$'
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
