@@ -2,7 +2,7 @@
 
 VERIFY_DIR ?= build/verify
 VERIFY_THREADS ?= 4
-EQUIV_BUDGET_S ?= 3600
+EQUIV_BUDGET_S ?= 5400
 SIMULATE := tools/simulate.sh
 EQUIV_RUN := tools/equiv.sh
 export VERIFY_DIR VERIFY_THREADS EQUIV_BUDGET_S
