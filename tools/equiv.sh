@@ -61,7 +61,7 @@ cp -r "$stages" in/stages
     echo "verilog_design1_top: 'lonato_rvr'"
     echo "verilog_design2_top: 'lonato_rvr'"
     echo "liberty_files: [$liberty_list]"
-    echo "mode: replace"
+    echo "registers: paired"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk', 's_axi_aclk']"
