@@ -43,9 +43,12 @@ above the block's lower die edge. The block is fed where those straps cross
 its TopMetal1 straps of the same net (35 straps of each net, 10 rows, 350
 feed points a net), and the static IR-drop figure of the sign-off run uses
 exactly those crossings as feed points (``signoff/feed_points.toml``, made by
-``make feed-points`` from the power grid). The block draws nothing on
-TopMetal2; ``make tm2-spacing`` measures the TM2.bR spacing in its GDS. The block's limit is 3% per rail at its pins. A chip grid of a
-different pitch changes the feed points and the figure.
+``make feed-points`` from the power grid). The block's limit is 3% per
+rail at its pins. A chip grid of a different pitch changes the feed points
+and the figure.
+
+The block draws nothing on TopMetal2, and ``make tm2-spacing`` confirms
+that its GDS holds no TopMetal2 shape that could break TM2.bR.
 
 Test
 ----

@@ -615,8 +615,9 @@ Physical plan
 Outline. The outline is sized from the first synthesis with every
 flip-flop counted as a scan flip-flop (14.5 um2 more each), at 62%
 utilization of the core including the macros, and an aspect of about
-1.3:1. The figures of the first synthesis and the outline that follows are
-recorded in the run records.
+1.3:1. The outline was fixed at RTL freeze: a core of 2634.72 x 2029.86 um
+(5.348 mm2, aspect 1.298) inside a die of 2654.88 x 2052.54 um
+(5,449,247 um2). The first synthesis is recorded in the run records.
 
 Macros. The south strip holds lane 0's T1, T2, bank A and bank B from west
 to east, flush with the core's south edge, pins facing north. The north
@@ -638,7 +639,40 @@ and across every macro (joining the macros' Metal4 supply pins), and
 TopMetal1 vertical straps over the whole core. The supply pins are the
 TopMetal1 straps. TopMetal2 belongs to the chip, which runs its straps on a
 pitch that the integration notes give, so the block draws nothing on it.
-The static drop limit is 3% per rail.
+The static drop limit is 3% per rail, taken with the chip's TopMetal2
+crossings as the only feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - Metal1 rails
+     - horizontal
+     - 0.44
+     - one row
+   * - Metal5 stripes, core
+     - horizontal
+     - 1.2
+     - 75.6
+   * - Metal5 stripes, over macros
+     - horizontal
+     - 1.6
+     - 20.0
+   * - TopMetal1 straps
+     - vertical
+     - 2.2
+     - 75.6
+
+Clock tree. The ``clk`` tree is built from a 16x root buffer, with leaf
+clusters of at most 8 sinks because the libraries limit fanout to 8, and
+keeps the register skew within 0.15 ns. Each SRAM's clock pin is
+fed about 0.5 ns ahead of the mean register from a tap buffer beside the
+macro, which gives the read path, whose clock-to-output dominates it, that
+much more time. The ``clk_axi`` tree is balanced to the ``clk`` registers
+within 0.05 ns.
 
 Timing budgets. At the slow corner a path has 6.45 ns less 0.2 ns of
 uncertainty and 5% derate, about 5.9 ns. Scan flip-flops cost about 0.18 ns
