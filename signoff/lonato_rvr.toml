@@ -86,10 +86,10 @@ output_ns = [0.0, 6.4]
 
 [[allow]]
 what = "constant_output"
-names = ["mom_data*", "scan_out*"]
-reason = "mom_data[69:0] are the moment beat's reserved zero bits (interface specification, Moment beat); scan_out is tied low until the chains are stitched"
+names = ["mom_data*"]
+reason = "mom_data[69:0] are the moment beat's reserved zero bits (interface specification, Moment beat)"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata*", "scan_in*"]
-reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says; scan_in is read only once the chains are stitched"
+names = ["s_axi_wdata*"]
+reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says"
