@@ -147,6 +147,11 @@ signoff: final gds place
 	    echo "=== $$step"; $(MAKE) --no-print-directory $$step DATABASE=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$step FAILED"; }; \
 	done; exit $$status
 
+# the surviving mutants change no output: formal proofs and a four-state run of the engine
+.PHONY: mutant-proofs
+mutant-proofs:
+	SIMULATE=$(SIMULATE) scripts/mutant_proofs
+
 # sign-off's early checks on the placed layout
 signoff-early: $(FLOW_DIR)/8_detail_place.stamp
 	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early

@@ -28,6 +28,7 @@ step floorplan make check
 step early make signoff-early
 step scan_shift make scan-shift DATABASE=build/flow/final.odb
 step reset_sim make reset-sim
+step mutant_proofs make mutant-proofs
 step equiv make equiv DATABASE=build/flow/final.odb
 
 echo "$passed passed, $failed failed"
