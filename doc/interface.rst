@@ -312,8 +312,12 @@ handshake to the response.
 
 Around resets. During ``s_axi_aresetn`` low and 2 ``s_axi_aclk`` cycles
 after, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
-low. An access to a core register whose address handshake lies between
+low. An access to a core register is judged when it becomes complete, as
+``STATUS.BUSY`` is for banked writes: a read at its address handshake, a
+write once it has both address and data. One that becomes complete between
 ``rst_n`` falling and 4 ``s_axi_aclk`` cycles after ``rst_n`` rises either
 completes with SLVERR, or (only if it was handed to the core before the
-reset started) with OKAY; every later one with OKAY. Register-domain
-accesses are not affected by ``rst_n``.
+reset started) with OKAY, and every later one with OKAY. A write whose
+address comes inside that window and whose data comes after it is
+therefore performed. Register-domain accesses are not affected by
+``rst_n``.

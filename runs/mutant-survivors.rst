@@ -97,11 +97,11 @@ fails the first.
 Not covered
 -----------
 
-A core-register access whose data comes after its address has no check
-against the core-reset refusal window. The interface specification judges
-such an access by its address handshake, while the register block judges
-it when the write becomes complete. The two disagree for a NOISE write
-whose address handshake falls inside a core reset and whose data comes
-after the window ends: the block answers OKAY and writes the entry, where
-the interface specification asks for SLVERR. This needs a decision on
-which text holds before the bench can check it.
+A core-register write whose data comes after its address has no bench
+check against the core-reset refusal window. A scratch run showed that a
+NOISE write whose address handshake falls inside a core reset and whose
+data comes after the window ends is answered OKAY and written, because the
+register block judges the window when the write becomes complete. The
+interface specification (Registers, Around resets) judged by the address
+handshake and now judges at completion, as it does for ``STATUS.BUSY``, so
+RTL and specification agree, but no bench run checks this case yet.
