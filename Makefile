@@ -19,7 +19,7 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
-	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views signoff FORCE
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views picture signoff FORCE
 all: place image check
 
 # kit set-up
@@ -76,6 +76,11 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
 	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/final.def --log $(FLOW_DIR)/final_image.log \
 	    -- env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png \
 	    $(OPENROAD) -exit -no_init flow/image.tcl
+
+# the README's picture of the routed layout, at 4 um a pixel
+picture: $(FLOW_DIR)/12_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
+	    $(OPENROAD) -exit -no_init flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # picture of the placed layout
 image: $(FLOW_DIR)/place.stamp

@@ -19,4 +19,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/Metal5" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
-save_image -resolution 2.0 $picture
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] $picture
