@@ -73,8 +73,8 @@ buffers and ties aside; the scan area adds 14.5 um2 for every register.
      - 2,642,859
 
 Synthesis estimated that the clock would be missed by 1.30 ns on a lane's
-cohering input path; placement with repair met it (see the placement
-record).
+cohering input path; repair after placement and the clock tree met it
+(see the first sign-off record).
 
 Decision
 --------
