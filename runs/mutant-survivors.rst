@@ -6,7 +6,7 @@ We looked for a behaviour at the ports that either one changes, found none,
 and proved both equivalent instead of writing tests for them. The same
 work added a bench check for banked writes whose data comes after the
 address. The run below is ``signoff run signoff/lonato_rvr.toml --only
-bench,coverage,mutants -j 4`` on commit f2d0c7d::
+bench,coverage,mutants -j 4`` on commit a6c47d4::
 
     PASS  bench        15 of 15 items passed, 68 s
     PASS  coverage     3 of 3 items passed, 70 s
