@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is the
+worst of every mode and corner: sign-off's where a sign-off run judged the
+layout, else the flow's own on extracted parasitics. Overflow is that of
+the global route's final congestion report, DRC the router's markers on the
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Layout of
+     - Reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Area
+     - Outcome
+   * - ``first-synthesis.rst``
+     - 4556104
+     - synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - 161,468 cells
+     - two lanes kept
+   * - ``first-signoff.rst``
+     - 461bab9
+     - GDS, whole sign-off
+     - +0.069
+     - 0
+     - +0.042
+     - not recorded
+     - 0
+     - core 5.316 mm2
+     - FAIL: structure, electrical, rtl, record
+   * - ``rtl-register-names.rst``
+     - 6c60fb0
+     - GDS, sign-off rtl, equiv, slack, electrical
+     - +0.389
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 68.1%, 2,977,661 um2 of cells
+     - rtl and electrical pass; RTL frozen
+   * - ``rc-correlation.rst``
+     - 685b9a0
+     - GDS, RC correlation
+     - +0.437 (flow)
+     - 0
+     - +0.086 (flow)
+     - 0
+     - 0
+     - 68.1%, 2,977,661 um2 of cells
+     - correlation FAIL at 6.88%
+   * - ``signoff-6867ddd.rst``
+     - 6867ddd
+     - GDS, whole sign-off
+     - +0.231
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 67.6%, 2,961,656 um2 of cells
+     - FAIL: structure (allow lists), 28 checks passed
+   * - ``signoff-452aa48.rst``
+     - 452aa48 (layout of 6867ddd)
+     - GDS, whole sign-off
+     - +0.231
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 67.6%, 2,961,656 um2 of cells
+     - SIGNOFF PASS, 29 checks
+   * - ``mutant-survivors.rst``
+     - a6c47d4
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - both survivors shown equivalent
