@@ -19,7 +19,8 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
-	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views picture signoff FORCE
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views picture signoff \
+	reset-crossings FORCE
 all: place image check
 
 # kit set-up
@@ -133,6 +134,27 @@ views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
 tm2-spacing: $(FLOW_DIR)/gds.stamp
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --self-test $(FLOW_DIR)/tm2_self_test.gds $(FLOW_DIR)/final.gds
 
+# reset rules at the crossings between clk and s_axi_aclk, first on a small netlist and two broken copies of it
+RESET_CROSSINGS = $(PYTHON) scripts/reset_crossings.py \
+	    $$(sed -n "s/^set kit(lib,slow) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--lib &/g")
+reset-crossings: $(FLOW_DIR)/12_detail_route.stamp
+	@mkdir -p build/reset_crossings
+	@sed 's/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(high)/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(a_reset_n)/' \
+	    tests/reset_crossings/good.v > build/reset_crossings/launch_async.v
+	@sed 's/ state_follow (.CLK(clk_b), .D(state_q), .RESET_B(a_reset_n)/ state_follow (.CLK(clk_b), .D(state_q), .RESET_B(b_reset_n)/' \
+	    tests/reset_crossings/good.v > build/reset_crossings/foreign_reader.v
+	@! cmp -s tests/reset_crossings/good.v build/reset_crossings/launch_async.v
+	@! cmp -s tests/reset_crossings/good.v build/reset_crossings/foreign_reader.v
+	$(RESET_CROSSINGS) tests/reset_crossings/good.v --clock clk_a --clock clk_b \
+	    --synchronizers tests/reset_crossings/synchronizers.txt
+	@for netlist in launch_async foreign_reader; do \
+	    if $(RESET_CROSSINGS) build/reset_crossings/$$netlist.v --clock clk_a --clock clk_b \
+	        --synchronizers tests/reset_crossings/synchronizers.txt; then \
+	        echo "reset_crossings: $$netlist.v passed but breaks a rule"; exit 1; fi; \
+	done
+	$(RESET_CROSSINGS) $(FLOW_DIR)/final.v --clock clk --clock s_axi_aclk \
+	    --synchronizers $(FLOW_DIR)/synth/synchronizers.txt --report $(FLOW_DIR)/reset_crossings.tsv
+
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
 feed-points: $(FLOW_DIR)/5_power.stamp
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_DIR)/5_power.def -o $(FLOW_DIR)/feed_points.toml
@@ -144,7 +166,8 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/9_place_report.stamp
 
 # Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
 # runs even if one before it failed, and the target fails if any did.
-SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim stage-table
+SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
+	reset-crossings stage-table
 signoff: final gds place
 	@status=0; \
 	signoff run signoff/lonato_rvr.toml --out build/signoff || status=1; \

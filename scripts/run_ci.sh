@@ -25,6 +25,7 @@ step function signoff run signoff/lonato_rvr.toml --only lock,design,bench,cover
 step route make route THREADS=8
 step flow_results python3 scripts/check_flow_results.py --slack build/flow/12_detail_route_slack.txt --drc build/flow/12_detail_route_drc.rpt
 step floorplan make check
+step reset_crossings make reset-crossings
 step early make signoff-early
 step scan_shift make scan-shift DATABASE=build/flow/final.odb
 step reset_sim make reset-sim
