@@ -165,10 +165,11 @@ Second review
        domain samples, so a running domain could go metastable.
      - serious
      - Every flip-flop that launches a path into the other domain is reset
-       synchronously; the core's reset reaches the register block through
-       a synchronizer.
+       synchronously. The core's reset reaches the register block through
+       a synchronizer reset by the core, which a second synchronizer reset
+       by the register domain samples before any register logic reads it.
      - runs ``reset_axi`` and ``reset_both`` (a reset in each cycle of a
-       transfer); a structural check on the netlist is still open
+       transfer); ``make reset-crossings`` on the routed netlist
    * - 18
      - Hold between the two clock pins was closed without the skew the chip
        may leave between them.

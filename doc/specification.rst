@@ -527,12 +527,19 @@ Both are active low, asserted asynchronously and released through
 launches a path into the other clock domain is reset synchronously from its
 domain's synchronized reset, so it changes only on its clock edge and the
 other domain never samples an asynchronous change. The core's reset state is
-passed to the register block through ``rvr_sync`` on ``clk_axi``.
+passed to the register block through two ``rvr_sync`` on ``clk_axi``. The
+first (``u_core_state``) is reset by the core reset and falls with it at
+once. The second (``u_core_seen``) is reset by the register domain and
+samples the first, so the register block's logic sees the core reset two
+``clk_axi`` edges later, on its own clock. A core access handed over in those
+two cycles meets a core in reset, gets no acknowledge and ends with SLVERR.
+Its release is seen 2 ``clk_axi`` cycles after ``u_core_state`` rises, which
+is 4 cycles after ``rst_n`` rises at the pin.
 
 Each reset must be held low for at least 4 ``s_axi_aclk`` cycles (8 ``clk``
-cycles) with both clocks running. That covers the two-stage synchronizer
-that tells the register block of a core reset, and one edge for the
-synchronously reset flip-flops. Both may be low at once, and either may
+cycles) with both clocks running. That covers the two edges before the
+register block sees a core reset, the abort of a core access, and one edge
+for the synchronously reset flip-flops. Both may be low at once, and either may
 start at any point of a transfer between the clocks.
 
 ``rst_n`` alone:
