@@ -97,11 +97,9 @@ fails the first.
 Not covered
 -----------
 
-A core-register write whose data comes after its address has no bench
-check against the core-reset refusal window. A scratch run showed that a
-NOISE write whose address handshake falls inside a core reset and whose
-data comes after the window ends is answered OKAY and written, because the
-register block judges the window when the write becomes complete. The
-interface specification (Registers, Around resets) judged by the address
-handshake and now judges at completion, as it does for ``STATUS.BUSY``, so
-RTL and specification agree, but no bench run checks this case yet.
+At a6c47d4 no bench run checked a core-register write whose data comes
+after its address against the core-reset refusal window. The
+``core_reset_axi`` run has checked both sides since 05773b2: a NOISE write
+whose address falls inside a core reset and whose data comes after the
+window is answered OKAY and written, and one whose address comes before the
+reset and whose data comes inside it is answered SLVERR and leaves the entry.
