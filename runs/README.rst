@@ -90,3 +90,23 @@ routed layout.
      -
      -
      - both survivors shown equivalent
+   * - ``reset-crossings.rst``
+     - b3bf553
+     - GDS, reset rules, sign-off bench, coverage, mutants
+     - +0.251 (flow)
+     - 0
+     - +0.070 (flow)
+     - 1
+     - 0
+     - 67.2%, 2,941,164 um2 of cells
+     - reset rule met after a second synchronizer
+   * - ``signoff-b3bf553.rst``
+     - b3bf553
+     - GDS, whole sign-off
+     - +0.193
+     - 0
+     - +0.050
+     - 1
+     - 0
+     - 67.2%, 2,941,164 um2 of cells
+     - SIGNOFF PASS, 29 checks
