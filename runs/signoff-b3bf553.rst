@@ -129,8 +129,12 @@ The slack is 38 ps less at setup and 18 ps less at hold. The layout moved
 with the netlist. The flow's own extraction read the fast-corner hold
 20 ps better (+0.070 ns) than sign-off did, inside the margin schedule. The global route ended
 one track over the adjusted Metal2 capacity on one gcell edge, where the
-router reported free tracks, and detailed routing left no marker. The
-figures are written to ``runs/signoff.csv``.
+router reported free tracks, and detailed routing left no marker. A
+scratch build with the Metal2 share kept back at 0.38 instead of 0.4 left
+the same edge one track over, with the same slack, so the share was kept.
+The edge lies in lane 0's autocorrelator, and the tightest area of the
+route is at 104% of what detailed routing can fill. The figures are
+written to ``runs/signoff.csv``.
 
 Project measurements on the same layout
 ---------------------------------------
