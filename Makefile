@@ -18,7 +18,7 @@ KIT := $(KIT_DIR)/kit.tcl
 COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --in $(KIT)
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
-.PHONY: all kit synth floorplan place image check signoff-early cts groute route gds final \
+.PHONY: all kit synth floorplan place image check signoff-early ties cts groute route gds final \
 	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views picture signoff \
 	reset-crossings FORCE
 all: place image check
@@ -53,14 +53,16 @@ $(eval $(call stage,5_power,$(FLOW_DIR)/4_scan_swap.stamp,power,--in $(FLOW_DIR)
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_power.stamp,global_place,$(CONSTRAINTS) --in $(FLOW_DIR)/5_power.odb))
 $(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.stamp,scan_stitch,--in $(FLOW_DIR)/6_global_place.odb --in $(FLOW_DIR)/synth/synchronizers.txt))
 $(eval $(call stage,8_detail_place,$(FLOW_DIR)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(FLOW_DIR)/7_scan_stitch.odb))
-$(eval $(call stage,9_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+$(eval $(call stage,8_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
 
-$(eval $(call stage,10_cts,$(FLOW_DIR)/8_detail_place.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+$(eval $(call stage,9_ties,$(FLOW_DIR)/8_detail_place.stamp,ties,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+$(eval $(call stage,10_cts,$(FLOW_DIR)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/9_ties.odb))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb))
 
 floorplan: $(FLOW_DIR)/5_power.stamp
-place: $(FLOW_DIR)/9_place_report.stamp
+place: $(FLOW_DIR)/8_place_report.stamp
+ties: $(FLOW_DIR)/9_ties.stamp
 cts: $(FLOW_DIR)/10_cts.stamp
 groute: $(FLOW_DIR)/11_global_route.stamp
 route: $(FLOW_DIR)/12_detail_route.stamp
@@ -161,7 +163,7 @@ feed-points: $(FLOW_DIR)/5_power.stamp
 	diff -u signoff/feed_points.toml $(FLOW_DIR)/feed_points.toml
 
 # slack, utilization, overflow and router DRC of each stage
-stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/9_place_report.stamp
+stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
 
 # Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step

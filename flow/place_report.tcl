@@ -50,6 +50,6 @@ while {[llength $level]} {
 puts "place_report: scan_en reaches $sinks pins through $buffers buffers and inverters in [expr {$depth - 1}] levels, widest net $widest loads"
 
 report_design_area
-write_slack_report 9_place_report placement
+write_slack_report 8_place_report placement
 report_worst_slack -max
 report_tns

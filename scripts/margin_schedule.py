@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 STAGES = [
-    ("placement", "9_place_report", "setup_margin_place"),
+    ("placement", "8_place_report", "setup_margin_place"),
     ("clock tree", "10_cts", "setup_margin_cts"),
     ("global route", "11_global_route", "setup_margin_global_route"),
 ]

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 STAGES = [
-    ("placement", "9_place_report", "8_detail_place", "placement"),
+    ("placement", "8_place_report", "8_detail_place", "placement"),
     ("clock tree", "10_cts", "10_cts", "placement"),
     ("global route", "11_global_route", "11_global_route", "global routes"),
     ("detailed route", "12_detail_route", "11_global_route", "extracted"),
