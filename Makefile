@@ -19,7 +19,7 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early ties cts groute route gds final \
-	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table views picture signoff \
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table congestion-map views picture signoff \
 	reset-crossings FORCE
 all: place image check
 
@@ -57,7 +57,8 @@ $(eval $(call stage,8_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report
 
 $(eval $(call stage,9_ties,$(FLOW_DIR)/8_detail_place.stamp,ties,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/9_ties.odb))
-$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb))
+$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb \
+	--in tools/route_overflow.tcl --in signoff/pending))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb))
 
 floorplan: $(FLOW_DIR)/5_power.stamp
@@ -161,6 +162,12 @@ reset-crossings: $(FLOW_DIR)/12_detail_route.stamp
 feed-points: $(FLOW_DIR)/5_power.stamp
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_DIR)/5_power.def -o $(FLOW_DIR)/feed_points.toml
 	diff -u signoff/feed_points.toml $(FLOW_DIR)/feed_points.toml
+
+# congestion map of the final global route, from its guides
+MACRO_LEFS = $$(sed -n "s/^set kit(macro_lefs) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--macro-lef &/g")
+congestion-map: $(FLOW_DIR)/11_global_route.stamp
+	$(PYTHON) scripts/congestion_map.py --guides $(FLOW_DIR)/11_global_route.guide --def $(FLOW_DIR)/11_global_route.def \
+	    $(MACRO_LEFS) --scale 2 --png $(FLOW_DIR)/congestion.png
 
 # slack, utilization, overflow and router DRC of each stage
 stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp

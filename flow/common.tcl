@@ -16,6 +16,12 @@ proc read_libraries {} {
 proc load_stage {name} {
     read_libraries
     read_db $::flow_dir/$name.odb
+    set_padding
+}
+
+# Placement keeps free sites beside the cells with dense pins, in every stage that places.
+proc set_padding {} {
+    set_placement_padding -masters $::pad_masters -right $::pad_sites
 }
 
 proc save_stage {name} {
@@ -42,6 +48,7 @@ proc read_corner_libraries {} {
 proc load_stage_corners {name} {
     read_corner_libraries
     read_db $::flow_dir/$name.odb
+    set_padding
 }
 
 # Setup and hold of every corner, read later by the margin schedule

@@ -1,6 +1,7 @@
 # Global routing, antenna diodes and repair on the routes
 
 source flow/common.tcl
+source tools/route_overflow.tcl
 load_stage_corners 10_cts
 set ::clock_tree_built 1
 read_constraints
@@ -26,8 +27,25 @@ unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(dont_use)
 detailed_placement
-global_route -end_incremental
+set overflow [route_overflow {global_route -end_incremental}]
 check_placement
+
+# Detailed routing starts only from a global route without overflow, unless signoff/pending lists it as open.
+set open_row {}
+set channel [open signoff/pending]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*lonato_rvr:flow:global_route_overflow\s+\S} $line]} {
+        set open_row [string trim $line]
+    }
+}
+close $channel
+puts "global_route: final route overflow $overflow tracks"
+if {$overflow > 0} {
+    if {$open_row eq {}} {
+        error "global_route: the final global route overflows by $overflow tracks; see $flow_dir/11_global_route_congestion.rpt"
+    }
+    puts "global_route: overflow left open by signoff/pending: $open_row"
+}
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -41,4 +59,6 @@ foreach group {clk clk_axi} {
 }
 write_paths $worst $flow_dir/11_global_route_paths.txt
 
+# route guides, for the congestion map (make congestion-map)
+write_guides $flow_dir/11_global_route.guide
 save_stage 11_global_route

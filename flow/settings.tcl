@@ -61,6 +61,14 @@ set axi_chain 7
 
 # placement
 set place_density 0.68
+# The five-pin cells with the most pins to a site (a22oi_1, nand4_1 and nor4_1, 0.83 pins a site) were most of
+# the cells under the global route's tightest gcells, in the multiplexers of the lanes. One free site on their
+# right leaves room to reach their pins (0.6% more area).
+set pad_masters {sg13g2_a22oi_1 sg13g2_nand4_1 sg13g2_nor4_1}
+set pad_sites 1
+# Global placement swells cells where its route estimate passes this share of the adjusted capacity. The global
+# router counts the gcells above 100% of what detailed routing fills with ease; 0.9 leaves that much room.
+set routability_target 0.9
 
 # clock tree
 set clock_root_buffer sg13g2_buf_16
