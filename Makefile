@@ -174,12 +174,12 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
 
 # Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
-# runs even if one before it failed, and the target fails if any did.
+# runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
-	reset-crossings stage-table
+	reset-crossings stage-table congestion-map equiv
 signoff: final gds place
 	@status=0; \
-	signoff run signoff/lonato_rvr.toml --out build/signoff || status=1; \
+	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; $(MAKE) --no-print-directory $$step DATABASE=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$step FAILED"; }; \
 	done; exit $$status

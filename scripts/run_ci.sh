@@ -30,7 +30,7 @@ step early make signoff-early
 step scan_shift make scan-shift DATABASE=build/flow/final.odb
 step reset_sim make reset-sim
 step mutant_proofs make mutant-proofs
-step equiv make equiv DATABASE=build/flow/final.odb
+step equiv_layout make equiv-layout DATABASE=build/flow/final.odb VERIFY_THREADS=8
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
