@@ -117,8 +117,10 @@ clock-slew: $(FLOW_DIR)/12_detail_route.stamp
 rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/rc_correlation.py --pnr "$(PNR_RUN)" --flow $(FLOW_DIR) --kit $(KIT)
 
+# against sign-off's slack too, where build/signoff holds a run
 margins: $(FLOW_DIR)/12_detail_route.stamp
-	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
+	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
+	    $(if $(wildcard build/signoff/report.json),--signoff build/signoff/report.json)
 
 # hand-off views in build/views: GDS, netlist, SPEF, functional SDC, LEF abstract and one Liberty model a corner,
 # each corner in a session of its own

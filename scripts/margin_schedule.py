@@ -1,7 +1,14 @@
 #!/usr/bin/env python3
-"""Margin schedule: each stage's setup slack, less its margin, may be no better than the extracted slack."""
+"""Margin schedule: each stage's slack, less its margin, may be no better than the routed block's.
+
+Setup is judged at every corner against the setup margin of each stage, hold against the hold margin that every
+repair keeps. The reference is the flow's own extracted slack of the routed block and, where a sign-off report of
+the same layout is given, sign-off's slack in the functional mode too.
+"""
 
 import argparse
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -11,49 +18,120 @@ STAGES = [
     ("clock tree", "10_cts", "setup_margin_cts"),
     ("global route", "11_global_route", "setup_margin_global_route"),
 ]
+HOLD_STAGES = [
+    ("clock tree", "10_cts"),
+    ("global route", "11_global_route"),
+]
 FINAL = ("extracted", "12_detail_route")
 
 
-def read_slack(path):
-    """{corner: worst setup slack} of a stage's slack report."""
+def fail(message):
+    print(f"margin_schedule: FAIL {message}")
+    sys.exit(1)
+
+
+def read_slack(path, check):
+    """{corner: worst slack} of one check in a stage's slack report."""
     if not path.is_file():
-        sys.exit(f"margin_schedule: FAIL missing {path}")
+        fail(f"missing {path}")
     found = {}
     for line in path.read_text().splitlines():
         words = line.split()
-        if len(words) == 4 and words[1] == "setup":
+        if len(words) == 4 and words[1] == check:
             found[words[0]] = float(words[2])
     if not found:
-        sys.exit(f"margin_schedule: FAIL {path} has no setup slack")
+        fail(f"{path} has no {check} slack")
     return found
 
 
+def read_signoff(path, layout):
+    """{check: {corner: slack}} of the functional mode in a sign-off report of this layout."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    if not layout.is_file():
+        fail(f"missing {layout}")
+    report = json.loads(path.read_text())
+    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    judged = [value for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
+    if digest not in judged:
+        fail(f"{path} judged another layout than {layout}")
+    figures = report.get("figures", {})
+    found = {"setup": {}, "hold": {}}
+    for name, value in figures.items():
+        match = re.fullmatch(r"(setup|hold)_slack_func_([a-z]+)_\w+_ns", name)
+        if match:
+            found[match.group(1)][match.group(2)] = float(value)
+    if not found["setup"] or not found["hold"]:
+        fail(f"{path} has no functional-mode slack figures")
+    return found
+
+
+def judge(label, corner, worst, margin, references, rows):
+    """One row: the stage's reading less its margin against each reference."""
+    verdicts = []
+    for name, value in references:
+        if corner not in value:
+            fail(f"corner {corner} of {label} has no {name} slack")
+        optimistic = worst - margin > value[corner]
+        verdicts.append((name, value[corner], optimistic))
+    rows.append((label, corner, worst, margin, verdicts))
+    return sum(optimistic for _, _, optimistic in verdicts)
+
+
+def print_rows(title, rows):
+    names = [name for name, _, _ in rows[0][4]]
+    header = f"{'stage':14} {'corner':7} {'slack':>8} {'margin':>8} {'less':>8}"
+    for name in names:
+        header += f" {name:>10} {'seen':>7}"
+    print(title)
+    print(header + "  verdict")
+    for label, corner, worst, margin, verdicts in rows:
+        line = f"{label:14} {corner:7} {worst:8.3f} {margin:8.3f} {worst - margin:8.3f}"
+        for _, value, _ in verdicts:
+            line += f" {value:10.3f} {worst - value:7.3f}"
+        bad = any(optimistic for _, _, optimistic in verdicts)
+        print(line + ("  MORE OPTIMISTIC after its margin" if bad else "  ok"))
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
+    parser.add_argument("--signoff", type=Path, help="report.json of a sign-off run of the same layout")
     args = parser.parse_args()
 
     settings = dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", args.settings.read_text(), re.M))
-    final = read_slack(args.flow / f"{FINAL[1]}_slack.txt")
-    violations = 0
-    print(f"{'stage':14} {'corner':7} {'WNS':>8} {'margin':>8} {'seen':>8} {'WNS-margin':>11} {'final':>8}  verdict")
-    for label, stage, key in STAGES:
+    for key in [key for _, _, key in STAGES] + ["hold_margin"]:
         if key not in settings:
-            sys.exit(f"margin_schedule: FAIL {args.settings} sets no {key}")
-        margin = float(settings[key])
-        slack = read_slack(args.flow / f"{stage}_slack.txt")
-        for corner, worst in slack.items():
-            if corner not in final:
-                sys.exit(f"margin_schedule: FAIL corner {corner} of {stage} is not in the extracted report")
-            optimistic = worst - margin > final[corner]
-            violations += optimistic
-            print(f"{label:14} {corner:7} {worst:8.3f} {margin:8.3f} {worst - final[corner]:8.3f} "
-                  f"{worst - margin:11.3f} {final[corner]:8.3f}  {'MORE OPTIMISTIC than extracted' if optimistic else 'ok'}")
-    for corner, worst in final.items():
-        print(f"{FINAL[0]:14} {corner:7} {worst:8.3f}")
+            fail(f"{args.settings} sets no {key}")
+    final_report = args.flow / f"{FINAL[1]}_slack.txt"
+    references = {
+        "setup": [(FINAL[0], read_slack(final_report, "setup"))],
+        "hold": [(FINAL[0], read_slack(final_report, "hold"))],
+    }
+    if args.signoff:
+        signoff = read_signoff(args.signoff, args.flow / "final.def")
+        references["setup"].append(("sign-off", signoff["setup"]))
+        references["hold"].append(("sign-off", signoff["hold"]))
+
+    violations = 0
+    setup_rows = []
+    for label, stage, key in STAGES:
+        for corner, worst in read_slack(args.flow / f"{stage}_slack.txt", "setup").items():
+            violations += judge(label, corner, worst, float(settings[key]), references["setup"], setup_rows)
+    hold_rows = []
+    hold_margin = float(settings["hold_margin"])
+    for label, stage in HOLD_STAGES:
+        for corner, worst in read_slack(args.flow / f"{stage}_slack.txt", "hold").items():
+            violations += judge(label, corner, worst, hold_margin, references["hold"], hold_rows)
+    if args.signoff:
+        for corner, worst in references["hold"][0][1].items():
+            violations += judge(FINAL[0], corner, worst, hold_margin, references["hold"][1:], hold_rows)
+
+    print_rows("setup (ns)", setup_rows)
+    print_rows("hold (ns)", hold_rows)
     if violations:
-        print(f"margin_schedule: FAIL {violations} stage readings are more optimistic than extraction after their margin")
+        print(f"margin_schedule: FAIL {violations} readings are more optimistic than the routed block after their margin")
         sys.exit(1)
     print("margin_schedule: pass")
 
