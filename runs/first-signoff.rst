@@ -19,7 +19,7 @@ Causes and next steps. The structure items are intended and now carry
 ``[[allow]]`` entries with their reasons. The reset net of lane 1's bank B
 read registers is not buffered for slew; the fix is a buffer tree on the
 synchronized reset before the clock tree. The rtl pairing fails on the
-notch pulse registers, which synthesis moved; eqcheck proved the
+notch pulse registers, which synthesis moved; the equivalence checker proved the
 synthesized, placed and routed netlists equal to the RTL, so a
 ``[[retimed]]`` entry is the next try. ``record`` needs a ``--record`` run.
 

@@ -2,7 +2,7 @@ RTL register pairing after the first sign-off
 =============================================
 
 The first whole sign-off run (layout of 461bab9) failed the ``rtl`` check
-on 56 registers, although eqcheck proved the synthesized and routed
+on 56 registers, although the equivalence checker proved the synthesized and routed
 netlists equal to the RTL:
 
 ::
