@@ -19,7 +19,7 @@ COMMON := --in flow/common.tcl --in flow/settings.tcl --in flow/layer_rc.tcl --i
 CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early ties cts groute route gds final \
-	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table congestion-map views picture signoff \
+	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table congestion-map tightenings views picture signoff \
 	reset-crossings FORCE
 all: place image check
 
@@ -160,6 +160,18 @@ reset-crossings: $(FLOW_DIR)/12_detail_route.stamp
 	$(RESET_CROSSINGS) $(FLOW_DIR)/final.v --clock clk --clock s_axi_aclk \
 	    --synchronizers $(FLOW_DIR)/synth/synchronizers.txt --report $(FLOW_DIR)/reset_crossings.tsv
 
+# the kit set-up's tightenings in the routed layout, first on two broken copies that must fail
+tightenings: $(FLOW_DIR)/12_detail_route.stamp
+	@mkdir -p build/tightenings
+	@sed 's/^\( *- clkbuf_0_clk \)sg13g2_buf_16 /\1sg13g2_buf_1 /' $(FLOW_DIR)/final.def > build/tightenings/weak_clock_root.def
+	@sed '0,/+ ROUTED Metal5 /s//+ ROUTED TopMetal2 /' $(FLOW_DIR)/final.def > build/tightenings/topmetal2_wire.def
+	@for layout in weak_clock_root topmetal2_wire; do \
+	    if $(PYTHON) scripts/kit_tightenings.py --def build/tightenings/$$layout.def --kit $(KIT) > build/tightenings/$$layout.log; then \
+	        echo "kit_tightenings: $$layout.def passed but breaks a tightening"; exit 1; fi; \
+	    grep FAIL build/tightenings/$$layout.log; \
+	done
+	$(PYTHON) scripts/kit_tightenings.py --def $(FLOW_DIR)/final.def --kit $(KIT)
+
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
 feed-points: $(FLOW_DIR)/5_power.stamp
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_DIR)/5_power.def -o $(FLOW_DIR)/feed_points.toml
@@ -178,7 +190,7 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 # Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
 # runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
-	reset-crossings stage-table congestion-map equiv
+	reset-crossings stage-table congestion-map tightenings equiv
 signoff: final gds place
 	@status=0; \
 	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
