@@ -79,13 +79,12 @@ set macro_tap_buffer sg13g2_buf_8
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_tolerance 0.05
 
-# Setup margin that each stage keeps for the stages after it, and the hold margin of every repair (ns). The
-# setup margins cover what each stage has read above the extracted slack of the routed block (up to 0.11 ns at
-# placement, 0.35 after the tree and 0.10 on global routes), and the repairs after the tree and on global
-# routes aim at them.
+# Setup margin that each stage keeps for the stages after it, and the hold margin of every repair (ns). Sign-off
+# read the routed blocks of 6867ddd, b3bf553 and 77f1c2c up to 0.25 ns below the clock-tree stage, 0.20 below the
+# global routes and 61 ps below the global routes' hold, and the margins cover that.
 set setup_margin_place 0.2
 set setup_margin_cts 0.4
-set setup_margin_global_route 0.15
+set setup_margin_global_route 0.25
 set hold_margin 0.1
 
 # global routing
