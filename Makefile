@@ -117,18 +117,35 @@ rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
 margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
 
-# hand-off views in build/views: GDS, netlist, SPEF, functional SDC, LEF abstract and one Liberty model a corner,
-# each corner in a session of its own
-views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
-	@mkdir -p build/views
-	@for view in lef sdc; do \
-	    VIEW=$$view $(PNR_RUN) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; \
-	done
-	@for corner in slow typ fast; do \
-	    VIEW=lib CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/views/lib_$$corner.log 2>&1 \
-	        || { tail -20 build/views/lib_$$corner.log; exit 1; }; \
-	done
-	@ls -l build/views | grep -v '\.log$$'
+# Hand-off views in build/views, written from the routed layout as it stands in FLOW_DIR. A missing layout
+# file is built first, but a present one is taken as it is, whatever the stamps say.
+VIEWS := build/views
+VIEW_LOGS := build/views_logs
+VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+
+# $(call writes,log,variables): one view in a session of its own
+define writes
+	@env $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
+endef
+
+$(VIEW_LAYOUT) &:
+	$(MAKE) route
+$(FLOW_DIR)/final.gds:
+	$(MAKE) gds
+
+views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
+	@rm -rf $(VIEWS) $(VIEW_LOGS)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS)/lonato_rvr.v
+	cp $(FLOW_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
+	$(call writes,lef,VIEW=lef)
+	$(call writes,sdc_func,VIEW=sdc MODE=func)
+	$(call writes,sdc_shift,VIEW=sdc MODE=shift)
+	$(call writes,lib_slow,VIEW=lib CORNER=slow)
+	$(call writes,lib_typ,VIEW=lib CORNER=typ)
+	$(call writes,lib_fast,VIEW=lib CORNER=fast)
+	@ls -l $(VIEWS)
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
