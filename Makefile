@@ -117,11 +117,29 @@ rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
 margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR)
 
-# Hand-off views in build/views, written from the routed layout as it stands in FLOW_DIR. A missing layout
-# file is built first, but a present one is taken as it is, whatever the stamps say.
+# Hand-off views in build/views, written from the routed layout as it stands in FLOW_DIR, each checked after
+# its check has been seen to reject a broken copy. A missing layout file is built first, but a present one is
+# taken as it is, whatever the stamps say.
 VIEWS := build/views
 VIEW_LOGS := build/views_logs
+VIEW_BAD := build/views_bad
 VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+
+# pin plan of the specification (physical plan), on the kit's pin layers
+VIEW_PIN_EDGES := west {clk rst_n smp_* test_mode scan_en scan_in*} east {mom_* scan_out*} north {s_axi_*}
+VIEW_PIN_LAYERS := west Metal3 east Metal3 north {Metal2 Metal4}
+VIEW_DIE := 2654.88 2052.54
+VIEW_CORE := 10.08 11.34 2644.80 2041.20
+
+ABSTRACT_CHECK = DIE="$(VIEW_DIE)" CORE="$(VIEW_CORE)" PIN_EDGES="$(VIEW_PIN_EDGES)" PIN_LAYERS="$(VIEW_PIN_LAYERS)" \
+	SUPPLY_PINS="VDD VSS" SUPPLY_LAYER=TopMetal1 TOP_LAYER=TopMetal1 $(PNR_RUN) scripts/check_abstract.tcl
+
+# $(call rejects,name,message,command): the command must fail, and say so with the message
+define rejects
+	@if $(3) > $(VIEW_LOGS)/$(1).log 2>&1; then echo "views: $(1) passed its check"; exit 1; fi
+	@grep -q -F '$(2)' $(VIEW_LOGS)/$(1).log || { echo "views: $(1) failed without '$(2)'"; tail -5 $(VIEW_LOGS)/$(1).log; exit 1; }
+	@echo "views: $(1) rejected: $$(grep -m1 -F '$(2)' $(VIEW_LOGS)/$(1).log)"
+endef
 
 # $(call writes,log,variables): one view in a session of its own
 define writes
@@ -134,8 +152,8 @@ $(FLOW_DIR)/final.gds:
 	$(MAKE) gds
 
 views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
-	@rm -rf $(VIEWS) $(VIEW_LOGS)
-	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	@rm -rf $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
 	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
 	cp $(FLOW_DIR)/final.v $(VIEWS)/lonato_rvr.v
 	cp $(FLOW_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
@@ -146,6 +164,17 @@ views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
 	$(call writes,lib_typ,VIEW=lib CORNER=typ)
 	$(call writes,lib_fast,VIEW=lib CORNER=fast)
 	@ls -l $(VIEWS)
+
+	@echo "views: LEF abstract, broken copies first"
+	@sed '/^  PIN mom_valid$$/,/^  END mom_valid$$/ s/LAYER Metal3 ;/LAYER Metal2 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/pin_layer.lef
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/ s/LAYER TopMetal1 ;/LAYER Metal5 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/supply_layer.lef
+	@sed '/^  OBS$$/,/^  END$$/ {/LAYER Metal4 ;/,+1d}' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/open_layer.lef
+	$(call rejects,abstract_pin_layer,mom_valid is on Metal2,ABSTRACT=$(VIEW_BAD)/pin_layer.lef $(ABSTRACT_CHECK))
+	$(call rejects,abstract_supply_layer,supply pin VDD has shapes on Metal5,ABSTRACT=$(VIEW_BAD)/supply_layer.lef $(ABSTRACT_CHECK))
+	$(call rejects,abstract_open_layer,Metal4 is open over the core,ABSTRACT=$(VIEW_BAD)/open_layer.lef $(ABSTRACT_CHECK))
+	@ABSTRACT=$(VIEWS)/lonato_rvr.lef $(ABSTRACT_CHECK) > $(VIEW_LOGS)/abstract.log 2>&1 \
+	    || { grep '^check_abstract\|rror' $(VIEW_LOGS)/abstract.log; exit 1; }
+	@grep '^check_abstract' $(VIEW_LOGS)/abstract.log
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
