@@ -124,6 +124,7 @@ VIEWS := build/views
 VIEW_LOGS := build/views_logs
 VIEW_BAD := build/views_bad
 VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+VIEW_MODES := func shift
 
 # pin plan of the specification (physical plan), on the kit's pin layers
 VIEW_PIN_EDGES := west {clk rst_n smp_* test_mode scan_en scan_in*} east {mom_* scan_out*} north {s_axi_*}
@@ -133,6 +134,7 @@ VIEW_CORE := 10.08 11.34 2644.80 2041.20
 
 ABSTRACT_CHECK = DIE="$(VIEW_DIE)" CORE="$(VIEW_CORE)" PIN_EDGES="$(VIEW_PIN_EDGES)" PIN_LAYERS="$(VIEW_PIN_LAYERS)" \
 	SUPPLY_PINS="VDD VSS" SUPPLY_LAYER=TopMetal1 TOP_LAYER=TopMetal1 $(PNR_RUN) scripts/check_abstract.tcl
+SDC_CHECK = NETLIST=$(VIEWS)/lonato_rvr.v CLOCKS="clk clk_axi" $(PNR_RUN) scripts/check_sdc.tcl
 
 # $(call rejects,name,message,command): the command must fail, and say so with the message
 define rejects
@@ -175,6 +177,15 @@ views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
 	@ABSTRACT=$(VIEWS)/lonato_rvr.lef $(ABSTRACT_CHECK) > $(VIEW_LOGS)/abstract.log 2>&1 \
 	    || { grep '^check_abstract\|rror' $(VIEW_LOGS)/abstract.log; exit 1; }
 	@grep '^check_abstract' $(VIEW_LOGS)/abstract.log
+
+	@echo "views: SDC, a copy that sources the sign-off helper first"
+	@sed '/^current_design /a source /opt/signoff/sdc.tcl' $(VIEWS)/lonato_rvr_func.sdc > $(VIEW_BAD)/sources_helper.sdc
+	$(call rejects,sdc_sources_helper,sources another file,SDC=$(VIEW_BAD)/sources_helper.sdc $(SDC_CHECK))
+	@for mode in $(VIEW_MODES); do \
+	    SDC=$(VIEWS)/lonato_rvr_$$mode.sdc $(SDC_CHECK) > $(VIEW_LOGS)/sdc_check_$$mode.log 2>&1 \
+	        || { grep '^check_sdc\|rror' $(VIEW_LOGS)/sdc_check_$$mode.log; exit 1; }; \
+	    grep '^check_sdc' $(VIEW_LOGS)/sdc_check_$$mode.log; \
+	done
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
