@@ -124,6 +124,7 @@ VIEWS := build/views
 VIEW_LOGS := build/views_logs
 VIEW_BAD := build/views_bad
 VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
 # pin plan of the specification (physical plan), on the kit's pin layers
@@ -132,9 +133,18 @@ VIEW_PIN_LAYERS := west Metal3 east Metal3 north {Metal2 Metal4}
 VIEW_DIE := 2654.88 2052.54
 VIEW_CORE := 10.08 11.34 2644.80 2041.20
 
+# Ports whose model figures must match the flat layout's, with their clocks. s_axi_aresetn is left out because
+# its bound is a set_max_delay that ignores clock latency, which a model's setup arc cannot express.
+VIEW_PORT_CLOCKS := smp_* clk mom_* clk s_axi_* clk_axi
+VIEW_UNCOMPARED := s_axi_aresetn
+VIEW_TOLERANCE := 0.010
+
 ABSTRACT_CHECK = DIE="$(VIEW_DIE)" CORE="$(VIEW_CORE)" PIN_EDGES="$(VIEW_PIN_EDGES)" PIN_LAYERS="$(VIEW_PIN_LAYERS)" \
 	SUPPLY_PINS="VDD VSS" SUPPLY_LAYER=TopMetal1 TOP_LAYER=TopMetal1 $(PNR_RUN) scripts/check_abstract.tcl
 SDC_CHECK = NETLIST=$(VIEWS)/lonato_rvr.v CLOCKS="clk clk_axi" $(PNR_RUN) scripts/check_sdc.tcl
+PORT_TIMING = NETLIST=$(VIEWS)/lonato_rvr.v SDC=$(VIEWS)/lonato_rvr_func.sdc PORT_CLOCKS="$(VIEW_PORT_CLOCKS)" \
+	SKIP_PORTS="$(VIEW_UNCOMPARED)" $(PNR_RUN) scripts/port_timing.tcl
+COMPARE_PORTS = $(PYTHON) scripts/compare_port_timing.py --tolerance $(VIEW_TOLERANCE)
 
 # $(call rejects,name,message,command): the command must fail, and say so with the message
 define rejects
@@ -185,6 +195,26 @@ views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
 	    SDC=$(VIEWS)/lonato_rvr_$$mode.sdc $(SDC_CHECK) > $(VIEW_LOGS)/sdc_check_$$mode.log 2>&1 \
 	        || { grep '^check_sdc\|rror' $(VIEW_LOGS)/sdc_check_$$mode.log; exit 1; }; \
 	    grep '^check_sdc' $(VIEW_LOGS)/sdc_check_$$mode.log; \
+	done
+
+	@echo "views: Liberty models against the flat layout, broken models first"
+	@for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr.spef OUTPUT=$(VIEW_LOGS)/flat_$$corner.txt $(PORT_TIMING) \
+	        > $(VIEW_LOGS)/flat_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/flat_$$corner.log; exit 1; }; \
+	done
+	@sed '/^  lu_table_template/,/^  }/ s/index_2("\([0-9.]*\),0\.0234,/index_2("\1,0.0334,/' \
+	    $(VIEWS)/lonato_rvr_slow.lib > $(VIEW_BAD)/load_index.lib
+	@cp $(VIEWS)/lonato_rvr_typ.lib $(VIEW_BAD)/typ_as_slow.lib
+	@for model in load_index typ_as_slow; do \
+	    CORNER=slow MODEL=$(VIEW_BAD)/$$model.lib OUTPUT=$(VIEW_LOGS)/$$model.txt $(PORT_TIMING) \
+	        > $(VIEW_LOGS)/$$model.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$model.log; exit 1; }; \
+	done
+	$(call rejects,liberty_load_index,differ by more than,$(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_slow.txt --model $(VIEW_LOGS)/load_index.txt --label load_index)
+	$(call rejects,liberty_typ_as_slow,differ by more than,$(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_slow.txt --model $(VIEW_LOGS)/typ_as_slow.txt --label typ_as_slow)
+	@for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner MODEL=$(VIEWS)/lonato_rvr_$$corner.lib OUTPUT=$(VIEW_LOGS)/model_$$corner.txt $(PORT_TIMING) \
+	        > $(VIEW_LOGS)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$$corner.log; exit 1; }; \
+	    $(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_$$corner.txt --model $(VIEW_LOGS)/model_$$corner.txt --label $$corner || exit 1; \
 	done
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
