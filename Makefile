@@ -145,6 +145,7 @@ SDC_CHECK = NETLIST=$(VIEWS)/lonato_rvr.v CLOCKS="clk clk_axi" $(PNR_RUN) script
 PORT_TIMING = NETLIST=$(VIEWS)/lonato_rvr.v SDC=$(VIEWS)/lonato_rvr_func.sdc PORT_CLOCKS="$(VIEW_PORT_CLOCKS)" \
 	SKIP_PORTS="$(VIEW_UNCOMPARED)" $(PNR_RUN) scripts/port_timing.tcl
 COMPARE_PORTS = $(PYTHON) scripts/compare_port_timing.py --tolerance $(VIEW_TOLERANCE)
+GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds_pins.py --kit $(KIT) --gds $(VIEWS)/lonato_rvr.gds
 
 # $(call rejects,name,message,command): the command must fail, and say so with the message
 define rejects
@@ -216,6 +217,14 @@ views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
 	        > $(VIEW_LOGS)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$$corner.log; exit 1; }; \
 	    $(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_$$corner.txt --model $(VIEW_LOGS)/model_$$corner.txt --label $$corner || exit 1; \
 	done
+
+	@echo "views: GDS against the LEF abstract, broken copies of the abstract first"
+	@sed -e 's/^  \(PIN\|END\) mom_valid$$/  \1 swapped/' -e 's/^  \(PIN\|END\) smp_ready$$/  \1 mom_valid/' \
+	    -e 's/^  \(PIN\|END\) swapped$$/  \1 smp_ready/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/pin_swap.lef
+	@sed 's/^  SIZE .*/  SIZE 2654.88 BY 2062.62 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/outline.lef
+	$(call rejects,gds_pin_swap,label mom_valid on Metal3,$(GDS_CHECK) --lef $(VIEW_BAD)/pin_swap.lef)
+	$(call rejects,gds_outline,check_gds_pins: outline,$(GDS_CHECK) --lef $(VIEW_BAD)/outline.lef)
+	$(GDS_CHECK) --lef $(VIEWS)/lonato_rvr.lef
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
