@@ -66,3 +66,261 @@ The sample input is on the west edge between the SRAM strips, the moment
 output and the scan outputs on the east edge above the centre strip, and
 AXI4-Lite on the north edge east of the north strip. The abstract view
 (LEF) of the hand-off gives exact positions.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views`` from the routed
+layout in the flow's build folder and then checks each of them. A layout
+that is present is taken as it stands, whatever its stage stamps say, so
+after a change to the design ``make final`` must run first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Made from
+   * - layout
+     - ``lonato_rvr.gds``
+     - the routed DEF, merged with the layouts of the cells and SRAMs
+   * - netlist
+     - ``lonato_rvr.v``
+     - the routed database, flat, with the scan chains stitched
+   * - parasitics
+     - ``lonato_rvr.spef``
+     - extraction of the routed layout with the kit's OpenRCX rules, at
+       nominal RC
+   * - abstract
+     - ``lonato_rvr.lef``
+     - the routed database
+   * - timing models
+     - ``lonato_rvr_slow.lib``, ``lonato_rvr_typ.lib``,
+       ``lonato_rvr_fast.lib``
+     - the routed database, the SPEF above and the functional constraints
+       without their port drivers, each corner in a session of its own
+   * - constraints
+     - ``lonato_rvr_func.sdc``, ``lonato_rvr_shift.sdc``
+     - each mode's constraints as they apply to the flat netlist
+
+The corners are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C, with the SRAMs' -55 C view). Each SDC stands
+alone and sources no other file. Its port delays count from the register
+clock pin whose arrival lies nearest the mean of its clock domain
+(``-reference_pin``), as in sign-off, so they read correctly only on this
+netlist with its clock tree.
+
+Abstract
+~~~~~~~~
+
+The macro is the die, 2654.88 by 2052.54 um, with its core 10.08 um inside
+the west and east edges and 11.34 um inside the south and north edges.
+Every signal pin is a rectangle at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``clk``, ``rst_n``, ``smp_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``
+     - Metal3
+   * - east
+     - ``mom_*``, ``scan_out``
+     - Metal3
+   * - north
+     - ``s_axi_*``, ``s_axi_aclk`` included
+     - Metal2 or Metal4
+   * - whole height
+     - ``VDD`` and ``VSS``, 35 straps each
+     - TopMetal1
+
+Metal1 to TopMetal1 are obstructed over the whole outline, so the chip
+routes across the block on TopMetal2 only and meets each signal pin at the
+die edge. The signal pins carry their antenna data (gate and partial metal
+areas) for the chip's antenna check, except the unread
+``s_axi_wdata[31:16]``, which have none.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model describes the block in functional mode. It has setup and hold
+at every input against its clock pin (``clk`` for ``smp_`` and
+``mom_ready``, ``s_axi_aclk`` for ``s_axi_``), early and late
+clock-to-output at every output, the shortest and longest clock-tree path
+from each clock pin, and a minimum period and pulse width for each clock.
+Each clock-to-output arc is written twice, once with the early delays
+(marked ``sdf_cond : "1'b1"``) and once with the late ones. A timer that
+takes the worst of parallel arcs reads both correctly. The slow model was
+also read once in OpenSTA, which gave the same port figures as the router's
+own timer to 0.1 ps.
+
+The setup and hold arcs already contain the block's 5% derate, but the
+clock-to-output arcs do not. A cell derate that the chip sets for the whole
+design, such as the block's own 5%, therefore reaches the clock-to-output
+arcs as it should. The model's timing checks must not be derated again
+(``-cell_check``).
+
+The models leave out:
+
+- register-to-register paths inside the block, apart from the minimum
+  period,
+- the crossings between ``clk`` and ``clk_axi`` inside the block,
+- the shift mode (scan timing at the chip needs the netlist, the SPEF and
+  ``lonato_rvr_shift.sdc``),
+- power, leakage, noise and crosstalk,
+- clock uncertainty, which is the chip's own,
+- sign-off's corner parasitics (sign-off extracts max RC for the slow
+  corner and min RC for the fast one, and the models use the one nominal
+  extraction).
+
+``mom_data[69:0]`` are tied low and ``s_axi_wdata[31:16]`` are not read,
+so the models have no arcs on them.
+
+The resets need care. The block bounds ``rst_n`` and ``s_axi_aresetn`` by a
+``set_max_delay`` that ignores clock latency (3.2 and 6.4 ns), and the
+models can only state that as a setup arc against the clock pin, which
+counts the clock insertion delay as gain. At the slow corner those arcs
+read 1.40 ns (``rst_n``) and 1.50 ns (``s_axi_aresetn``) earlier than the
+flat layout. Flat, the reset paths from the pins into the reset
+synchronizers take 0.36 ns (``rst_n``) and 0.74 ns (``s_axi_aresetn``) of
+their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
+The chip should time its reset wires with these figures instead of the
+model arcs.
+
+The port figures of the flat layout at zero port delay and without clock
+uncertainty are given below in ns. For each group the setup and hold are
+the largest over its inputs, the late clock-to-output the largest over its
+outputs and the early one the smallest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 14 14
+
+   * - Ports
+     - Figure
+     - slow
+     - typical
+     - fast
+   * - ``smp_`` inputs
+     - setup / hold
+     - 0.383 / 0.903
+     - 0.154 / 0.614
+     - 0.037 / 0.454
+   * - ``mom_ready``
+     - setup / hold
+     - 1.139 / 0.838
+     - 0.659 / 0.600
+     - 0.383 / 0.448
+   * - ``s_axi_`` inputs
+     - setup / hold
+     - 2.877 / 1.111
+     - 1.774 / 0.734
+     - 1.139 / 0.515
+   * - ``smp_ready``
+     - clock-to-output, late / early
+     - 2.982 / 2.674
+     - 1.956 / 1.751
+     - 1.364 / 1.226
+   * - ``mom_`` outputs
+     - clock-to-output, late / early
+     - 2.295 / 1.888
+     - 1.514 / 1.248
+     - 1.060 / 0.879
+   * - ``s_axi_`` outputs
+     - clock-to-output, late / early
+     - 3.235 / 2.043
+     - 2.058 / 1.314
+     - 1.381 / 0.906
+
+Checks
+~~~~~~
+
+``make views`` first runs each check on a broken copy of its view, which
+must be rejected for its own fault, and then on the real view. It fails if
+any check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - View
+     - Check
+     - Broken copies
+   * - abstract
+     - read back with the kit's technology LEF: outline, every signal pin
+       on the edge and layer above, supply pins on TopMetal1, Metal1 to
+       TopMetal1 closed over the core, nothing on TopMetal2
+     - ``mom_valid`` on Metal2, ``VDD`` on Metal5, the Metal4 obstruction
+       removed
+   * - constraints
+     - no ``source`` command, and each mode's file reads on the netlist
+       alone with the clocks ``clk`` and ``clk_axi``
+     - the functional SDC sourcing the sign-off helper
+   * - timing models
+     - port figures of each model against the flat netlist and SPEF at the
+       same corner, as described below
+     - the slow model with one point of its load axis moved from 23.4 to
+       33.4 fF, and the typical model handed off as the slow one
+   * - layout
+     - the die-area shape equals the LEF size, every LEF pin rectangle is a
+       pin shape of the GDS on the same layer and no other pin shape
+       exists, and each label lies on its own pin
+     - the abstract with ``mom_valid`` and ``smp_ready`` swapped, and 10.08
+       um taller
+
+For the timing models, both sessions read the written functional SDC
+without its port drivers and port delays, give each ``smp_``, ``mom_`` and
+``s_axi_`` port a zero delay against its own clock and drop the clock
+uncertainty, so that a port's slack gives its figure directly. Every setup,
+hold and clock-to-output figure, rising and falling, must agree within
+10 ps, and a port without a path must have none in the model either.
+``s_axi_aresetn`` is left out for the reason given above.
+
+We allow 10 ps because the model comes from the same timer, netlist,
+parasitics and constraints as the flat figures, so only its tables stand
+between the two. The 20 fF load falls between table points at 2.6 and
+23.4 fF, and each port edge reduces many register paths to one arc, which
+together explain the few picoseconds seen. 10 ps is a fifth of the 50 ps
+hold uncertainty and a twentieth of the 200 ps setup uncertainty, so a
+model within it cannot hide a port miss that the chip's own uncertainty
+would not cover. The broken model with the displaced load point is off by
+up to 35 ps and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Corner
+     - Figures compared
+     - Setup (ps)
+     - Hold (ps)
+     - Late clock-to-output (ps)
+     - Early clock-to-output (ps)
+   * - slow
+     - 932
+     - +5.1
+     - +0.1
+     - +3.5
+     - -2.0
+   * - typical
+     - 932
+     - +3.9
+     - +0.1
+     - +0.8
+     - -1.6
+   * - fast
+     - 932
+     - +2.5
+     - +0.1
+     - +0.7
+     - -1.2
+
+Each entry is the largest difference, model less flat. 344 more figures
+belong to ports without a path and agree as such. The figures in this
+section come from the routed layout that ``make views`` read when they were
+written, and ``make views`` prints the comparison again for every layout.
