@@ -138,13 +138,16 @@ VIEW_CORE := 10.08 11.34 2644.80 2041.20
 VIEW_PORT_CLOCKS := smp_* clk mom_* clk s_axi_* clk_axi
 VIEW_UNCOMPARED := s_axi_aresetn
 VIEW_TOLERANCE := 0.010
+# With the block's own port drivers the figures move further apart, because a driver sees the model's pin as
+# one lumped capacitance, where the flat layout shields part of the net behind its wire resistance.
+VIEW_DRIVEN_TOLERANCE := 0.040
 
 ABSTRACT_CHECK = DIE="$(VIEW_DIE)" CORE="$(VIEW_CORE)" PIN_EDGES="$(VIEW_PIN_EDGES)" PIN_LAYERS="$(VIEW_PIN_LAYERS)" \
 	SUPPLY_PINS="VDD VSS" SUPPLY_LAYER=TopMetal1 TOP_LAYER=TopMetal1 $(PNR_RUN) scripts/check_abstract.tcl
 SDC_CHECK = NETLIST=$(VIEWS)/lonato_rvr.v CLOCKS="clk clk_axi" $(PNR_RUN) scripts/check_sdc.tcl
 PORT_TIMING = NETLIST=$(VIEWS)/lonato_rvr.v SDC=$(VIEWS)/lonato_rvr_func.sdc PORT_CLOCKS="$(VIEW_PORT_CLOCKS)" \
 	SKIP_PORTS="$(VIEW_UNCOMPARED)" $(PNR_RUN) scripts/port_timing.tcl
-COMPARE_PORTS = $(PYTHON) scripts/compare_port_timing.py --tolerance $(VIEW_TOLERANCE)
+COMPARE_PORTS = $(PYTHON) scripts/compare_port_timing.py
 GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds_pins.py --kit $(KIT) --gds $(VIEWS)/lonato_rvr.gds
 
 # $(call rejects,name,message,command): the command must fail, and say so with the message
@@ -198,25 +201,31 @@ views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
 	    grep '^check_sdc' $(VIEW_LOGS)/sdc_check_$$mode.log; \
 	done
 
-	@echo "views: Liberty models against the flat layout, broken models first"
-	@for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr.spef OUTPUT=$(VIEW_LOGS)/flat_$$corner.txt $(PORT_TIMING) \
-	        > $(VIEW_LOGS)/flat_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/flat_$$corner.log; exit 1; }; \
-	done
+	@echo "views: Liberty models against the flat layout, without and with the port drivers, broken models first"
+	@for corner in $(VIEW_CORNERS); do for drivers in 0 1; do \
+	    figures=flat_$${corner}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr.spef OUTPUT=$(VIEW_LOGS)/$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$figures.log; exit 1; }; \
+	done; done
 	@sed '/^  lu_table_template/,/^  }/ s/index_2("\([0-9.]*\),0\.0234,/index_2("\1,0.0334,/' \
 	    $(VIEWS)/lonato_rvr_slow.lib > $(VIEW_BAD)/load_index.lib
 	@cp $(VIEWS)/lonato_rvr_typ.lib $(VIEW_BAD)/typ_as_slow.lib
-	@for model in load_index typ_as_slow; do \
-	    CORNER=slow MODEL=$(VIEW_BAD)/$$model.lib OUTPUT=$(VIEW_LOGS)/$$model.txt $(PORT_TIMING) \
-	        > $(VIEW_LOGS)/$$model.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$model.log; exit 1; }; \
-	done
-	$(call rejects,liberty_load_index,differ by more than,$(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_slow.txt --model $(VIEW_LOGS)/load_index.txt --label load_index)
-	$(call rejects,liberty_typ_as_slow,differ by more than,$(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_slow.txt --model $(VIEW_LOGS)/typ_as_slow.txt --label typ_as_slow)
-	@for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner MODEL=$(VIEWS)/lonato_rvr_$$corner.lib OUTPUT=$(VIEW_LOGS)/model_$$corner.txt $(PORT_TIMING) \
-	        > $(VIEW_LOGS)/model_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$$corner.log; exit 1; }; \
-	    $(COMPARE_PORTS) --flat $(VIEW_LOGS)/flat_$$corner.txt --model $(VIEW_LOGS)/model_$$corner.txt --label $$corner || exit 1; \
-	done
+	@for model in load_index typ_as_slow; do for drivers in 0 1; do \
+	    figures=$${model}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=slow MODEL=$(VIEW_BAD)/$$model.lib OUTPUT=$(VIEW_LOGS)/$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$figures.log; exit 1; }; \
+	done; done
+	$(call rejects,liberty_load_index,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers0.txt --model $(VIEW_LOGS)/load_index_drivers0.txt --label load_index)
+	$(call rejects,liberty_typ_as_slow,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers0.txt --model $(VIEW_LOGS)/typ_as_slow_drivers0.txt --label typ_as_slow)
+	$(call rejects,liberty_typ_as_slow_driven,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_DRIVEN_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers1.txt --model $(VIEW_LOGS)/typ_as_slow_drivers1.txt --label typ_as_slow_driven)
+	@for corner in $(VIEW_CORNERS); do for drivers in 0 1; do \
+	    figures=$${corner}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=$$corner MODEL=$(VIEWS)/lonato_rvr_$$corner.lib OUTPUT=$(VIEW_LOGS)/model_$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/model_$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$$figures.log; exit 1; }; \
+	    tolerance=$(VIEW_TOLERANCE); [ $$drivers = 0 ] || tolerance=$(VIEW_DRIVEN_TOLERANCE); \
+	    $(COMPARE_PORTS) --tolerance $$tolerance --flat $(VIEW_LOGS)/flat_$$figures.txt \
+	        --model $(VIEW_LOGS)/model_$$figures.txt --label $$figures || exit 1; \
+	done; done
 
 	@echo "views: GDS against the LEF abstract, broken copies of the abstract first"
 	@sed -e 's/^  \(PIN\|END\) mom_valid$$/  \1 swapped/' -e 's/^  \(PIN\|END\) smp_ready$$/  \1 mom_valid/' \

@@ -9,10 +9,11 @@ set output $::env(OUTPUT)
 set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : ""}]
 
 # design
+# The corner's cell libraries are read for the model too, where they give the port drivers.
+foreach lib $kit(lib,$corner) {
+    read_liberty $lib
+}
 if {$model eq ""} {
-    foreach lib $kit(lib,$corner) {
-        read_liberty $lib
-    }
     read_verilog $netlist
     link_design lonato_rvr
 } else {
@@ -44,14 +45,18 @@ if {$model eq ""} {
 }
 
 # constraints
-# The written SDC is read without its port drivers and port delays. Each compared port then gets a zero delay
-# against its own clock at the clock pin, and the clocks lose their uncertainty, so that a port's slack gives
-# the model's figure directly. Both sessions keep the derates, because the model's setup and hold arcs already
-# hold them and its clock-to-output arcs take them like any cell's.
+# The written SDC is read without its port delays, and without its port drivers unless PORT_DRIVERS is 1. Each
+# compared port then gets a zero delay against its own clock at the clock pin, and the clocks lose their
+# uncertainty, so that a port's slack gives the model's figure directly (with the drivers' own delays in it,
+# where they are kept). Both sessions keep the derates, because the model's setup and hold arcs already hold
+# them and its clock-to-output arcs take them like any cell's.
 set channel [open $::env(SDC)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set dropped {^\s*(set_driving_cell|set_input_delay|set_output_delay|current_design)\s}
+if {[info exists ::env(PORT_DRIVERS)] && $::env(PORT_DRIVERS)} {
+    set dropped {^\s*(set_input_delay|set_output_delay|current_design)\s}
+}
 set kept [lsearch -all -inline -not -regexp [split $text \n] $dropped]
 set stripped [file rootname $output].sdc
 set channel [open $stripped w]
