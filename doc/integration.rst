@@ -174,6 +174,9 @@ The models leave out:
   ``lonato_rvr_shift.sdc``),
 - power, leakage, noise and crosstalk,
 - clock uncertainty, which is the chip's own,
+- the resistance of each pin's net inside the block, since a pin is one
+  lumped capacitance (the effect on the chip's drivers is given under
+  Checks),
 - sign-off's corner parasitics (sign-off extracts max RC for the slow
   corner and min RC for the fast one, and the models use the one nominal
   extraction).
@@ -265,7 +268,8 @@ any check fails.
      - port figures of each model against the flat netlist and SPEF at the
        same corner, as described below
      - the slow model with one point of its load axis moved from 23.4 to
-       33.4 fF, and the typical model handed off as the slow one
+       33.4 fF, and the typical model handed off as the slow one (with
+       ideal edges and with the drivers)
    * - layout
      - the die-area shape equals the LEF size, every LEF pin rectangle is a
        pin shape of the GDS on the same layer and no other pin shape
@@ -273,52 +277,85 @@ any check fails.
      - the abstract with ``mom_valid`` and ``smp_ready`` swapped, and 10.08
        um taller
 
-For the timing models, both sessions read the written functional SDC
-without its port drivers and port delays, give each ``smp_``, ``mom_`` and
-``s_axi_`` port a zero delay against its own clock and drop the clock
-uncertainty, so that a port's slack gives its figure directly. Every setup,
-hold and clock-to-output figure, rising and falling, must agree within
-10 ps, and a port without a path must have none in the model either.
-``s_axi_aresetn`` is left out for the reason given above.
+For the timing models, ``make views`` times the ports twice at each corner,
+once on the flat netlist with the SPEF and once on the corner's model in a
+wrapper with the same ports. Both sessions read the written functional SDC
+without its port delays, give each ``smp_``, ``mom_`` and ``s_axi_`` port a
+zero delay against its own clock and drop the clock uncertainty, so that a
+port's slack gives its figure directly. ``s_axi_aresetn`` is left out for
+the reason given above. The comparison is made twice, once with ideal edges
+at the ports and once with the SDC's own port drivers (``sg13g2_buf_8`` on
+the clocks, ``sg13g2_buf_2`` on the other inputs). Every setup, hold and
+clock-to-output figure, rising and falling, must agree within 10 ps with
+ideal edges and within 40 ps with the drivers, and a port without a path
+must have none in the model either.
 
-We allow 10 ps because the model comes from the same timer, netlist,
-parasitics and constraints as the flat figures, so only its tables stand
-between the two. The 20 fF load falls between table points at 2.6 and
-23.4 fF, and each port edge reduces many register paths to one arc, which
-together explain the few picoseconds seen. 10 ps is a fifth of the 50 ps
-hold uncertainty and a twentieth of the 200 ps setup uncertainty, so a
-model within it cannot hide a port miss that the chip's own uncertainty
+We allow 10 ps with ideal edges because the model comes from the same
+timer, netlist, parasitics and constraints as the flat figures, so only its
+tables stand between the two. The 20 fF load falls between table points at
+2.6 and 23.4 fF, and each port edge reduces many register paths to one arc,
+which together explain the few picoseconds seen. 10 ps is a fifth of the
+50 ps hold uncertainty and a twentieth of the 200 ps setup uncertainty, so
+a model within it cannot hide a port miss that the chip's own uncertainty
 would not cover. The broken model with the displaced load point is off by
 up to 35 ps and fails.
 
+With the drivers a further difference appears that no table can remove. A
+driver sees the model's pin as one lumped capacitance, where the flat
+layout shields part of the net behind its wire resistance. The
+``sg13g2_buf_8`` at ``clk``, for example, takes 83 ps into the model's
+0.13 pF and 62 ps into the flat root net, and the later clock moves every
+arc of that clock. We allow 40 ps there, which still leaves 10 ps of the
+50 ps hold uncertainty. The chip should keep in mind that, with such
+drivers, the models read input setup and the early clock-to-output up to
+24 ps optimistic at the slow corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 17 17 17 17
+   :widths: 22 15 15 16 16 16
 
-   * - Corner
+   * - Corner, edges
      - Figures compared
      - Setup (ps)
      - Hold (ps)
      - Late clock-to-output (ps)
      - Early clock-to-output (ps)
-   * - slow
+   * - slow, ideal
      - 932
      - +5.1
      - +0.1
      - +3.5
      - -2.0
-   * - typical
+   * - slow, drivers
+     - 932
+     - -23.7
+     - +26.3
+     - +29.6
+     - +23.7
+   * - typical, ideal
      - 932
      - +3.9
      - +0.1
      - +0.8
      - -1.6
-   * - fast
+   * - typical, drivers
+     - 932
+     - -19.3
+     - +21.4
+     - +21.8
+     - +19.2
+   * - fast, ideal
      - 932
      - +2.5
      - +0.1
      - +0.7
      - -1.2
+   * - fast, drivers
+     - 932
+     - +17.1
+     - +16.8
+     - +17.2
+     - +15.1
 
 Each entry is the largest difference, model less flat. 344 more figures
 belong to ports without a path and agree as such. The figures in this
