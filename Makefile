@@ -159,7 +159,7 @@ endef
 
 # $(call writes,log,variables): one view in a session of its own
 define writes
-	@env $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
+	@env VIEWS_DIR=$(VIEWS) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
 endef
 
 $(VIEW_LAYOUT) &:
