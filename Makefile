@@ -122,18 +122,123 @@ margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
 	    $(if $(wildcard build/signoff/report.json),--signoff build/signoff/report.json)
 
-# hand-off views in build/views: GDS, netlist, SPEF, functional SDC, LEF abstract and one Liberty model a corner,
-# each corner in a session of its own
-views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
-	@mkdir -p build/views
-	@for view in lef sdc; do \
-	    VIEW=$$view $(PNR_RUN) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; \
+# Hand-off views in build/views, written from the routed layout as it stands in FLOW_DIR, each checked after
+# its check has been seen to reject a broken copy. A missing layout file is built first, but a present one is
+# taken as it is, whatever the stamps say.
+VIEWS := build/views
+VIEW_LOGS := build/views_logs
+VIEW_BAD := build/views_bad
+VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+
+# pin plan of the specification (physical plan), on the kit's pin layers
+VIEW_PIN_EDGES := west {clk rst_n smp_* test_mode scan_en scan_in*} east {mom_* scan_out*} north {s_axi_*}
+VIEW_PIN_LAYERS := west Metal3 east Metal3 north {Metal2 Metal4}
+VIEW_DIE := 2654.88 2052.54
+VIEW_CORE := 10.08 11.34 2644.80 2041.20
+
+# Ports whose model figures must match the flat layout's, with their clocks. s_axi_aresetn is left out because
+# its bound is a set_max_delay that ignores clock latency, which a model's setup arc cannot express.
+VIEW_PORT_CLOCKS := smp_* clk mom_* clk s_axi_* clk_axi
+VIEW_UNCOMPARED := s_axi_aresetn
+VIEW_TOLERANCE := 0.010
+# With the block's own port drivers the figures move further apart, because a driver sees the model's pin as
+# one lumped capacitance, where the flat layout shields part of the net behind its wire resistance.
+VIEW_DRIVEN_TOLERANCE := 0.040
+
+ABSTRACT_CHECK = DIE="$(VIEW_DIE)" CORE="$(VIEW_CORE)" PIN_EDGES="$(VIEW_PIN_EDGES)" PIN_LAYERS="$(VIEW_PIN_LAYERS)" \
+	SUPPLY_PINS="VDD VSS" SUPPLY_LAYER=TopMetal1 TOP_LAYER=TopMetal1 $(PNR_RUN) scripts/check_abstract.tcl
+SDC_CHECK = NETLIST=$(VIEWS)/lonato_rvr.v CLOCKS="clk clk_axi" $(PNR_RUN) scripts/check_sdc.tcl
+PORT_TIMING = NETLIST=$(VIEWS)/lonato_rvr.v SDC=$(VIEWS)/lonato_rvr_func.sdc PORT_CLOCKS="$(VIEW_PORT_CLOCKS)" \
+	SKIP_PORTS="$(VIEW_UNCOMPARED)" $(PNR_RUN) scripts/port_timing.tcl
+COMPARE_PORTS = $(PYTHON) scripts/compare_port_timing.py
+GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds_pins.py --kit $(KIT) --gds $(VIEWS)/lonato_rvr.gds
+
+# $(call rejects,name,message,command): the command must fail, and say so with the message
+define rejects
+	@if $(3) > $(VIEW_LOGS)/$(1).log 2>&1; then echo "views: $(1) passed its check"; exit 1; fi
+	@grep -q -F '$(2)' $(VIEW_LOGS)/$(1).log || { echo "views: $(1) failed without '$(2)'"; tail -5 $(VIEW_LOGS)/$(1).log; exit 1; }
+	@echo "views: $(1) rejected: $$(grep -m1 -F '$(2)' $(VIEW_LOGS)/$(1).log)"
+endef
+
+# $(call writes,log,variables): one view in a session of its own
+define writes
+	@env VIEWS_DIR=$(VIEWS) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
+endef
+
+$(VIEW_LAYOUT) &:
+	$(MAKE) route
+$(FLOW_DIR)/final.gds:
+	$(MAKE) gds
+
+views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
+	@rm -rf $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS)/lonato_rvr.v
+	cp $(FLOW_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
+	$(call writes,lef,VIEW=lef)
+	$(call writes,sdc_func,VIEW=sdc MODE=func)
+	$(call writes,sdc_shift,VIEW=sdc MODE=shift)
+	$(call writes,lib_slow,VIEW=lib CORNER=slow)
+	$(call writes,lib_typ,VIEW=lib CORNER=typ)
+	$(call writes,lib_fast,VIEW=lib CORNER=fast)
+	@ls -l $(VIEWS)
+
+	@echo "views: LEF abstract, broken copies first"
+	@sed '/^  PIN mom_valid$$/,/^  END mom_valid$$/ s/LAYER Metal3 ;/LAYER Metal2 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/pin_layer.lef
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/ s/LAYER TopMetal1 ;/LAYER Metal5 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/supply_layer.lef
+	@sed '/^  OBS$$/,/^  END$$/ {/LAYER Metal4 ;/,+1d}' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/open_layer.lef
+	$(call rejects,abstract_pin_layer,mom_valid is on Metal2,ABSTRACT=$(VIEW_BAD)/pin_layer.lef $(ABSTRACT_CHECK))
+	$(call rejects,abstract_supply_layer,supply pin VDD has shapes on Metal5,ABSTRACT=$(VIEW_BAD)/supply_layer.lef $(ABSTRACT_CHECK))
+	$(call rejects,abstract_open_layer,Metal4 is open over the core,ABSTRACT=$(VIEW_BAD)/open_layer.lef $(ABSTRACT_CHECK))
+	@ABSTRACT=$(VIEWS)/lonato_rvr.lef $(ABSTRACT_CHECK) > $(VIEW_LOGS)/abstract.log 2>&1 \
+	    || { grep '^check_abstract\|rror' $(VIEW_LOGS)/abstract.log; exit 1; }
+	@grep '^check_abstract' $(VIEW_LOGS)/abstract.log
+
+	@echo "views: SDC, a copy that sources the sign-off helper first"
+	@sed '/^current_design /a source /opt/signoff/sdc.tcl' $(VIEWS)/lonato_rvr_func.sdc > $(VIEW_BAD)/sources_helper.sdc
+	$(call rejects,sdc_sources_helper,sources another file,SDC=$(VIEW_BAD)/sources_helper.sdc $(SDC_CHECK))
+	@for mode in $(VIEW_MODES); do \
+	    SDC=$(VIEWS)/lonato_rvr_$$mode.sdc $(SDC_CHECK) > $(VIEW_LOGS)/sdc_check_$$mode.log 2>&1 \
+	        || { grep '^check_sdc\|rror' $(VIEW_LOGS)/sdc_check_$$mode.log; exit 1; }; \
+	    grep '^check_sdc' $(VIEW_LOGS)/sdc_check_$$mode.log; \
 	done
-	@for corner in slow typ fast; do \
-	    VIEW=lib CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/views/lib_$$corner.log 2>&1 \
-	        || { tail -20 build/views/lib_$$corner.log; exit 1; }; \
-	done
-	@ls -l build/views | grep -v '\.log$$'
+
+	@echo "views: Liberty models against the flat layout, without and with the port drivers, broken models first"
+	@for corner in $(VIEW_CORNERS); do for drivers in 0 1; do \
+	    figures=flat_$${corner}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr.spef OUTPUT=$(VIEW_LOGS)/$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$figures.log; exit 1; }; \
+	done; done
+	@sed '/^  lu_table_template/,/^  }/ s/index_2("\([0-9.]*\),0\.0234,/index_2("\1,0.0334,/' \
+	    $(VIEWS)/lonato_rvr_slow.lib > $(VIEW_BAD)/load_index.lib
+	@cp $(VIEWS)/lonato_rvr_typ.lib $(VIEW_BAD)/typ_as_slow.lib
+	@for model in load_index typ_as_slow; do for drivers in 0 1; do \
+	    figures=$${model}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=slow MODEL=$(VIEW_BAD)/$$model.lib OUTPUT=$(VIEW_LOGS)/$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$figures.log; exit 1; }; \
+	done; done
+	$(call rejects,liberty_load_index,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers0.txt --model $(VIEW_LOGS)/load_index_drivers0.txt --label load_index)
+	$(call rejects,liberty_typ_as_slow,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers0.txt --model $(VIEW_LOGS)/typ_as_slow_drivers0.txt --label typ_as_slow)
+	$(call rejects,liberty_typ_as_slow_driven,differ by more than,$(COMPARE_PORTS) --tolerance $(VIEW_DRIVEN_TOLERANCE) --flat $(VIEW_LOGS)/flat_slow_drivers1.txt --model $(VIEW_LOGS)/typ_as_slow_drivers1.txt --label typ_as_slow_driven)
+	@for corner in $(VIEW_CORNERS); do for drivers in 0 1; do \
+	    figures=$${corner}_drivers$$drivers; \
+	    PORT_DRIVERS=$$drivers CORNER=$$corner MODEL=$(VIEWS)/lonato_rvr_$$corner.lib OUTPUT=$(VIEW_LOGS)/model_$$figures.txt \
+	        $(PORT_TIMING) > $(VIEW_LOGS)/model_$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$$figures.log; exit 1; }; \
+	    tolerance=$(VIEW_TOLERANCE); [ $$drivers = 0 ] || tolerance=$(VIEW_DRIVEN_TOLERANCE); \
+	    $(COMPARE_PORTS) --tolerance $$tolerance --flat $(VIEW_LOGS)/flat_$$figures.txt \
+	        --model $(VIEW_LOGS)/model_$$figures.txt --label $$figures || exit 1; \
+	done; done
+
+	@echo "views: GDS against the LEF abstract, broken copies of the abstract first"
+	@sed -e 's/^  \(PIN\|END\) mom_valid$$/  \1 swapped/' -e 's/^  \(PIN\|END\) smp_ready$$/  \1 mom_valid/' \
+	    -e 's/^  \(PIN\|END\) swapped$$/  \1 smp_ready/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/pin_swap.lef
+	@sed 's/^  SIZE .*/  SIZE 2654.88 BY 2062.62 ;/' $(VIEWS)/lonato_rvr.lef > $(VIEW_BAD)/outline.lef
+	$(call rejects,gds_pin_swap,label mom_valid on Metal3,$(GDS_CHECK) --lef $(VIEW_BAD)/pin_swap.lef)
+	$(call rejects,gds_outline,check_gds_pins: outline,$(GDS_CHECK) --lef $(VIEW_BAD)/outline.lef)
+	$(GDS_CHECK) --lef $(VIEWS)/lonato_rvr.lef
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
 tm2-spacing: $(FLOW_DIR)/gds.stamp
