@@ -122,13 +122,11 @@ margins: $(FLOW_DIR)/12_detail_route.stamp
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
 	    $(if $(wildcard build/signoff/report.json),--signoff build/signoff/report.json)
 
-# Hand-off views in build/views, written from the routed layout as it stands in FLOW_DIR, each checked after
-# its check has been seen to reject a broken copy. A missing layout file is built first, but a present one is
-# taken as it is, whatever the stamps say.
+# Hand-off views in build/views, written from the routed layout of FLOW_DIR, each checked after its check has
+# been seen to reject a broken copy
 VIEWS := build/views
 VIEW_LOGS := build/views_logs
 VIEW_BAD := build/views_bad
-VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
@@ -167,12 +165,7 @@ define writes
 	@env VIEWS_DIR=$(VIEWS) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
 endef
 
-$(VIEW_LAYOUT) &:
-	$(MAKE) route
-$(FLOW_DIR)/final.gds:
-	$(MAKE) gds
-
-views: $(VIEW_LAYOUT) $(FLOW_DIR)/final.gds
+views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
 	@rm -rf $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
 	@mkdir -p $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
 	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
@@ -295,7 +288,7 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 # Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
 # runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
-	reset-crossings stage-table congestion-map tightenings equiv
+	reset-crossings stage-table congestion-map tightenings views equiv
 signoff: final gds place
 	@status=0; \
 	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
