@@ -71,9 +71,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the routed
-layout in the flow's build folder and then checks each of them. A layout
-that is present is taken as it stands, whatever its stage stamps say, so
-after a change to the design ``make final`` must run first.
+layout in the flow's build folder, rebuilding the layout first where its
+inputs changed, and then checks each of them. The figures in these notes
+come from the views of the layout of commit 07bbc05.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +187,9 @@ so the models have no arcs on them.
 The resets need care. The block bounds ``rst_n`` and ``s_axi_aresetn`` by a
 ``set_max_delay`` that ignores clock latency (3.2 and 6.4 ns), and the
 models can only state that as a setup arc against the clock pin, which
-counts the clock insertion delay as gain. At the slow corner those arcs
-read 1.40 ns (``rst_n``) and 1.50 ns (``s_axi_aresetn``) earlier than the
+counts the clock insertion delay as gain. Measured on the layout of
+77f1c2c, which has the same placement and clock tree, at the slow corner
+those arcs read 1.40 ns (``rst_n``) and 1.50 ns (``s_axi_aresetn``) earlier than the
 flat layout. Flat, the reset paths from the pins into the reset
 synchronizers take 0.36 ns (``rst_n``) and 0.74 ns (``s_axi_aresetn``) of
 their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
@@ -211,34 +212,34 @@ outputs and the early one the smallest.
      - fast
    * - ``smp_`` inputs
      - setup / hold
-     - 0.383 / 0.903
-     - 0.154 / 0.614
-     - 0.037 / 0.454
+     - 0.612 / 0.898
+     - 0.299 / 0.616
+     - 0.133 / 0.457
    * - ``mom_ready``
      - setup / hold
-     - 1.139 / 0.838
-     - 0.659 / 0.600
-     - 0.383 / 0.448
+     - 1.133 / 0.844
+     - 0.654 / 0.605
+     - 0.380 / 0.453
    * - ``s_axi_`` inputs
      - setup / hold
-     - 2.877 / 1.111
-     - 1.774 / 0.734
-     - 1.139 / 0.515
+     - 2.880 / 1.106
+     - 1.772 / 0.730
+     - 1.138 / 0.511
    * - ``smp_ready``
      - clock-to-output, late / early
-     - 2.982 / 2.674
-     - 1.956 / 1.751
-     - 1.364 / 1.226
+     - 3.030 / 2.718
+     - 1.986 / 1.778
+     - 1.384 / 1.244
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.295 / 1.888
-     - 1.514 / 1.248
-     - 1.060 / 0.879
+     - 2.313 / 1.895
+     - 1.528 / 1.253
+     - 1.069 / 0.883
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.235 / 2.043
-     - 2.058 / 1.314
-     - 1.381 / 0.906
+     - 3.196 / 2.041
+     - 2.035 / 1.313
+     - 1.365 / 0.905
 
 Checks
 ~~~~~~
@@ -298,13 +299,13 @@ which together explain the few picoseconds seen. 10 ps is a fifth of the
 50 ps hold uncertainty and a twentieth of the 200 ps setup uncertainty, so
 a model within it cannot hide a port miss that the chip's own uncertainty
 would not cover. The broken model with the displaced load point is off by
-up to 35 ps and fails.
+up to 32 ps in 338 figures and fails.
 
 With the drivers a further difference appears that no table can remove. A
 driver sees the model's pin as one lumped capacitance, where the flat
 layout shields part of the net behind its wire resistance. The
-``sg13g2_buf_8`` at ``clk``, for example, takes 83 ps into the model's
-0.13 pF and 62 ps into the flat root net, and the later clock moves every
+``sg13g2_buf_8`` at ``clk``, for example, took 83 ps into the model's
+0.13 pF and 62 ps into the flat root net on the layout of 77f1c2c, and the later clock moves every
 arc of that clock. We allow 40 ps there, which still leaves 10 ps of the
 50 ps hold uncertainty. The chip should keep in mind that, with such
 drivers, the models read input setup and the early clock-to-output up to
@@ -322,38 +323,38 @@ drivers, the models read input setup and the early clock-to-output up to
      - Early clock-to-output (ps)
    * - slow, ideal
      - 932
-     - +5.1
-     - +0.1
-     - +3.5
-     - -2.0
+     - +5.0
+     - -0.1
+     - +3.4
+     - -2.7
    * - slow, drivers
      - 932
-     - -23.7
-     - +26.3
-     - +29.6
-     - +23.7
+     - -23.9
+     - +26.4
+     - +29.7
+     - +23.8
    * - typical, ideal
      - 932
-     - +3.9
-     - +0.1
-     - +0.8
-     - -1.6
+     - +3.8
+     - -0.1
+     - +0.7
+     - -1.7
    * - typical, drivers
      - 932
-     - -19.3
-     - +21.4
+     - -19.4
+     - +21.5
      - +21.8
      - +19.2
    * - fast, ideal
      - 932
-     - +2.5
+     - +2.4
      - +0.1
      - +0.7
      - -1.2
    * - fast, drivers
      - 932
-     - +17.1
-     - +16.8
+     - -15.3
+     - +16.9
      - +17.2
      - +15.1
 
