@@ -59,7 +59,8 @@ $(eval $(call stage,9_ties,$(FLOW_DIR)/8_detail_place.stamp,ties,$(CONSTRAINTS) 
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/9_ties.odb))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb \
 	--in tools/route_overflow.tcl --in signoff/pending))
-$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb))
+$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb \
+	--in scripts/scale_spef.py))
 
 floorplan: $(FLOW_DIR)/5_power.stamp
 place: $(FLOW_DIR)/8_place_report.stamp
@@ -97,20 +98,22 @@ check: $(FLOW_DIR)/8_detail_place.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --settings flow/settings.tcl \
 	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
 
-# measurements of the routed layout, with its extracted parasitics
-FINAL := DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef
+# measurements of the routed layout, with its extracted parasitics of each corner
+FINAL := DATABASE=$(FLOW_DIR)/final.odb
 
 insertion: $(FLOW_DIR)/12_detail_route.stamp
 	@status=0; for corner in slow typ fast; do \
 	    log=$(FLOW_DIR)/insertion_$$corner.log; \
-	    $(FINAL) CORNER=$$corner $(PNR_RUN) scripts/insertion_delay.tcl > $$log 2>&1 || status=1; \
+	    $(FINAL) SPEF=$(FLOW_DIR)/final_$$corner.spef CORNER=$$corner $(PNR_RUN) scripts/insertion_delay.tcl > $$log 2>&1 \
+	        || status=1; \
 	    grep '^insertion_delay\|^clock\|^clk\|rror' $$log; \
 	done; exit $$status
 
 clock-slew: $(FLOW_DIR)/12_detail_route.stamp
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \
 	    log=$(FLOW_DIR)/clock_slew_$${mode}_$$corner.log; \
-	    $(FINAL) CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	    $(FINAL) SPEF=$(FLOW_DIR)/final_$$corner.spef CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl \
+	        > $$log 2>&1 || status=1; \
 	    grep '^clock_slew\|rror' $$log; \
 	done; done; exit $$status
 
@@ -171,6 +174,7 @@ views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
 	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
 	cp $(FLOW_DIR)/final.v $(VIEWS)/lonato_rvr.v
 	cp $(FLOW_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(VIEWS)/lonato_rvr_$$corner.spef; done
 	$(call writes,lef,VIEW=lef)
 	$(call writes,sdc_func,VIEW=sdc MODE=func)
 	$(call writes,sdc_shift,VIEW=sdc MODE=shift)
@@ -202,7 +206,7 @@ views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
 	@echo "views: Liberty models against the flat layout, without and with the port drivers, broken models first"
 	@for corner in $(VIEW_CORNERS); do for drivers in 0 1; do \
 	    figures=flat_$${corner}_drivers$$drivers; \
-	    PORT_DRIVERS=$$drivers CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr.spef OUTPUT=$(VIEW_LOGS)/$$figures.txt \
+	    PORT_DRIVERS=$$drivers CORNER=$$corner SPEF=$(VIEWS)/lonato_rvr_$$corner.spef OUTPUT=$(VIEW_LOGS)/$$figures.txt \
 	        $(PORT_TIMING) > $(VIEW_LOGS)/$$figures.log 2>&1 || { tail -20 $(VIEW_LOGS)/$$figures.log; exit 1; }; \
 	done; done
 	@sed '/^  lu_table_template/,/^  }/ s/index_2("\([0-9.]*\),0\.0234,/index_2("\1,0.0334,/' \

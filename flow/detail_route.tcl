@@ -43,7 +43,14 @@ write_verilog $flow_dir/final.v
 
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+
+# Corner parasitics. The kit's extraction rules are nominal only, and sign-off times the slow corner with their
+# capacitance scaled by 1.12 and the fast corner by 0.88, so the flow's reading of the routed block does the same.
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    exec python3 scripts/scale_spef.py $flow_dir/final.spef $scale -o $flow_dir/final_$corner.spef
+}
+read_spef -corner slow $flow_dir/final_slow.spef
+read_spef -corner fast $flow_dir/final_fast.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end

@@ -39,7 +39,7 @@ switch $view {
         }
         read_db $flow_dir/final.odb
         read_mode_constraints func 0
-        read_spef $flow_dir/final.spef
+        read_spef $flow_dir/final_$corner.spef
         write_timing_model -library_name lonato_rvr_$corner $views/lonato_rvr_$corner.lib
     }
     sdc {
