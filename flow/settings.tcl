@@ -80,11 +80,12 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_tolerance 0.05
 
 # Setup margin that each stage keeps for the stages after it, and the hold margin of every repair (ns). Sign-off
-# read the routed blocks of 6867ddd, b3bf553 and 77f1c2c up to 0.25 ns below the clock-tree stage, 0.20 below the
-# global routes and 61 ps below the global routes' hold, and the margins cover that.
+# read the routed blocks of 6867ddd to 07bbc05 up to 0.25 ns below the clock-tree stage, 0.30 below the global
+# routes and 61 ps below the global routes' hold, and the margins cover that. Most of the setup difference is
+# sign-off's slow-corner capacitance, 1.12 times the nominal extraction that the estimates are fitted to.
 set setup_margin_place 0.2
 set setup_margin_cts 0.4
-set setup_margin_global_route 0.25
+set setup_margin_global_route 0.35
 set hold_margin 0.1
 
 # global routing
