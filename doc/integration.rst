@@ -73,7 +73,7 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the routed
 layout in the flow's build folder, rebuilding the layout first where its
 inputs changed, and then checks each of them. The figures in these notes
-come from the views of the layout of commit 07bbc05.
+come from the views of the layout of commit 8463e85.
 
 .. list-table::
    :header-rows: 1
@@ -89,17 +89,20 @@ come from the views of the layout of commit 07bbc05.
      - ``lonato_rvr.v``
      - the routed database, flat, with the scan chains stitched
    * - parasitics
-     - ``lonato_rvr.spef``
-     - extraction of the routed layout with the kit's OpenRCX rules, at
-       nominal RC
+     - ``lonato_rvr.spef``, ``lonato_rvr_slow.spef``,
+       ``lonato_rvr_typ.spef``, ``lonato_rvr_fast.spef``
+     - extraction of the routed layout with the kit's OpenRCX rules at
+       nominal RC, and the same with its capacitance scaled as sign-off
+       scales it for each corner (1.12 slow, 1.0 typical, 0.88 fast)
    * - abstract
      - ``lonato_rvr.lef``
      - the routed database
    * - timing models
      - ``lonato_rvr_slow.lib``, ``lonato_rvr_typ.lib``,
        ``lonato_rvr_fast.lib``
-     - the routed database, the SPEF above and the functional constraints
-       without their port drivers, each corner in a session of its own
+     - the routed database, the corner's SPEF and the functional
+       constraints without their port drivers, each corner in a session
+       of its own
    * - constraints
      - ``lonato_rvr_func.sdc``, ``lonato_rvr_shift.sdc``
      - each mode's constraints as they apply to the flat netlist
@@ -177,9 +180,9 @@ The models leave out:
 - the resistance of each pin's net inside the block, since a pin is one
   lumped capacitance (the effect on the chip's drivers is given under
   Checks),
-- sign-off's corner parasitics (sign-off extracts max RC for the slow
-  corner and min RC for the fast one, and the models use the one nominal
-  extraction).
+- any difference between sign-off's own extraction and the flow's, which
+  the corner SPEFs share with the models (on this layout sign-off read
+  setup 32 ps better and hold 9 ps worse than the flow).
 
 ``mom_data[69:0]`` are tied low and ``s_axi_wdata[31:16]`` are not read,
 so the models have no arcs on them.
@@ -212,34 +215,34 @@ outputs and the early one the smallest.
      - fast
    * - ``smp_`` inputs
      - setup / hold
-     - 0.612 / 0.898
-     - 0.299 / 0.616
-     - 0.133 / 0.457
+     - 0.456 / 0.946
+     - 0.170 / 0.615
+     - 0.034 / 0.429
    * - ``mom_ready``
      - setup / hold
-     - 1.133 / 0.844
-     - 0.654 / 0.605
-     - 0.380 / 0.453
+     - 1.135 / 0.896
+     - 0.656 / 0.602
+     - 0.388 / 0.427
    * - ``s_axi_`` inputs
      - setup / hold
-     - 2.880 / 1.106
-     - 1.772 / 0.730
-     - 1.138 / 0.511
+     - 2.913 / 1.148
+     - 1.713 / 0.730
+     - 1.047 / 0.492
    * - ``smp_ready``
      - clock-to-output, late / early
-     - 3.030 / 2.718
-     - 1.986 / 1.778
-     - 1.384 / 1.244
+     - 3.251 / 2.917
+     - 2.023 / 1.813
+     - 1.331 / 1.198
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.313 / 1.895
-     - 1.528 / 1.253
-     - 1.069 / 0.883
+     - 2.381 / 1.954
+     - 1.517 / 1.250
+     - 1.022 / 0.850
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.196 / 2.041
-     - 2.035 / 1.313
-     - 1.365 / 0.905
+     - 3.294 / 2.098
+     - 2.008 / 1.313
+     - 1.291 / 0.880
 
 Checks
 ~~~~~~
@@ -279,7 +282,7 @@ any check fails.
        um taller
 
 For the timing models, ``make views`` times the ports twice at each corner,
-once on the flat netlist with the SPEF and once on the corner's model in a
+once on the flat netlist with the corner's SPEF and once on the corner's model in a
 wrapper with the same ports. Both sessions read the written functional SDC
 without its port delays, give each ``smp_``, ``mom_`` and ``s_axi_`` port a
 zero delay against its own clock and drop the clock uncertainty, so that a
@@ -299,7 +302,7 @@ which together explain the few picoseconds seen. 10 ps is a fifth of the
 50 ps hold uncertainty and a twentieth of the 200 ps setup uncertainty, so
 a model within it cannot hide a port miss that the chip's own uncertainty
 would not cover. The broken model with the displaced load point is off by
-up to 32 ps in 338 figures and fails.
+up to 32 ps in 324 figures and fails.
 
 With the drivers a further difference appears that no table can remove. A
 driver sees the model's pin as one lumped capacitance, where the flat
@@ -309,7 +312,7 @@ layout shields part of the net behind its wire resistance. The
 arc of that clock. We allow 40 ps there, which still leaves 10 ps of the
 50 ps hold uncertainty. The chip should keep in mind that, with such
 drivers, the models read input setup and the early clock-to-output up to
-24 ps optimistic at the slow corner.
+26 ps optimistic at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -323,40 +326,40 @@ drivers, the models read input setup and the early clock-to-output up to
      - Early clock-to-output (ps)
    * - slow, ideal
      - 932
-     - +5.0
+     - +4.6
      - -0.1
-     - +3.4
-     - -2.7
+     - +3.5
+     - -2.1
    * - slow, drivers
      - 932
-     - -23.9
-     - +26.4
-     - +29.7
-     - +23.8
+     - -26.3
+     - +29.1
+     - +32.4
+     - +26.2
    * - typical, ideal
      - 932
-     - +3.8
+     - +3.6
      - -0.1
-     - +0.7
-     - -1.7
+     - +0.8
+     - -1.4
    * - typical, drivers
      - 932
-     - -19.4
-     - +21.5
-     - +21.8
-     - +19.2
+     - -20.0
+     - +22.2
+     - +22.6
+     - +19.9
    * - fast, ideal
      - 932
-     - +2.4
+     - +2.9
      - +0.1
      - +0.7
-     - -1.2
+     - -1.1
    * - fast, drivers
      - 932
-     - -15.3
-     - +16.9
-     - +17.2
-     - +15.1
+     - -14.5
+     - +16.0
+     - +16.3
+     - +14.4
 
 Each entry is the largest difference, model less flat. 344 more figures
 belong to ports without a path and agree as such. The figures in this
