@@ -110,3 +110,35 @@ routed layout.
      - 0
      - 67.2%, 2,941,164 um2 of cells
      - SIGNOFF PASS, 29 checks
+   * - ``global-route-overflow.rst``
+     - 77f1c2c
+     - GDS, sign-off slack check (whole run stopped)
+     - +0.288
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - not recorded
+     - overflow cleared; global route 0.048 ns more optimistic than
+       sign-off after its margin
+   * - ``closure.rst``
+     - 07bbc05
+     - GDS, sign-off slack check (whole run stopped)
+     - +0.194
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - not recorded
+     - global route 0.048 ns more optimistic than sign-off after its
+       0.25 ns margin; corner parasitics and a 0.35 ns margin followed
+   * - ``signoff-8463e85.rst``
+     - 8463e85
+     - clean checkout, ``make signoff``, whole sign-off
+     - +0.298
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 67.4%, 2,953,667 um2 of cells
+     - SIGNOFF PASS, 29 checks; own measurements pass
