@@ -1,0 +1,310 @@
+Layout flow
+===========
+
+The block goes from RTL to a merged GDS in one make call, ``make final
+gds``, in about four minutes on 8 threads. Each stage reads the database of
+the stage before it from ``build/flow``, saves its own database and DEF,
+and is redone only when the content of one of its inputs changes. The
+thread count is pinned (``THREADS``, 8 by default), and the same commit
+gives the same DEF byte for byte. This page is for a new colleague who has
+to change the flow. The physical plan itself is in the specification
+(Physical plan), and the settings of every stage are in
+``flow/settings.tcl``, in stage order.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stage
+     - Script
+     - What it decides
+   * - kit set-up
+     - ``flow/kit_setup.py``
+     - Which kit views are read, the cell libraries with the tightened
+       transition limit, the routing tracks, the wire values the kit
+       gives, the cells no step may take, and the clock-tree cells.
+   * - synthesis
+     - ``tools/synth.tcl``
+     - The netlist at the slow corner, every register kept by name, clock
+       gates kept, no scan flip-flops yet.
+   * - 1 floorplan
+     - ``floorplan.tcl``
+     - The frozen outline, rows and tracks. The outline was sized at 62%
+       with every flip-flop counted as a scan flip-flop.
+   * - 2 macros
+     - ``macros.tcl``
+     - The three SRAM strips, flush with the south and north core edges
+       and at mid height, with a 20 um halo and 40 um gaps.
+   * - 3 pins
+     - ``pins.tcl``
+     - Signal pins by edge as the specification gives them.
+   * - 4 scan swap
+     - ``scan_swap.tcl``
+     - Every flip-flop becomes its scan twin before placement, so the
+       placer sees the final area.
+   * - 5 power
+     - ``power.tcl``
+     - Metal1 rails, Metal5 stripes and the TopMetal1 straps that are the
+       block's supply pins.
+   * - 6 global placement
+     - ``global_place.tcl``
+     - Timing- and routability-driven placement at a density of 0.68.
+       The pin-dense a22oi, nand4 and nor4 cells keep one free site
+       beside them in this and every later placement step.
+   * - 7 scan stitch
+     - ``scan_stitch.tcl``
+     - Eight chains by location, chain 7 on ``clk_axi`` alone, none ending
+       on a synchronizer's first stage.
+   * - 8 detailed placement
+     - ``detail_place.tcl``
+     - Port buffers, design-rule repair (which builds the trees of
+       ``scan_en`` and the resets), legal placement and setup repair.
+       ``place_report.tcl`` reports on it.
+   * - 9 ties
+     - ``ties.tcl``
+     - One tie cell for every constant load, in place of the buffered
+       constant trees that repair had built.
+   * - 10 clock tree
+     - ``cts.tcl``
+     - The ``clk`` and ``clk_axi`` trees, the SRAM clock taps 0.5 ns ahead
+       of the mean register, ``clk_axi`` balanced to ``clk``, then setup
+       and hold repair on the propagated clocks.
+   * - 11 global route
+     - ``global_route.tcl``
+     - Global routes with the layer adjustments, antenna diodes, repair on
+       the routes, and the check that the final route has no overflow.
+   * - 12 detailed route
+     - ``detail_route.tcl``
+     - Detailed routes, antenna rounds, fill cells, the router's own DRC,
+       the final database, netlist and extracted SPEF.
+   * - GDS
+     - ``gds.py``
+     - The routed DEF merged with the cell and SRAM layouts in KLayout.
+
+Every stage with a repair prints a slack report (``*_slack.txt``), which
+``make stage-table`` gathers with utilization, overflow and router DRC.
+
+Kit set-up
+----------
+
+The kit set-up copies nothing into the repository. It reads the IHP
+SG13G2 kit where it is installed and writes ``build/kit``. It tightens the
+kit in four ways, and ``make tightenings`` reads each of them off the
+routed layout, after two broken copies of the layout fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Tightening
+     - Why
+     - In the layout of 8463e85
+   * - delay cells only for hold repair
+     - They are slow and large, and setup repair would otherwise use
+       them as buffers.
+     - 159 delay cells: 138 inserted by hold repair, 21 port and repair
+       buffers that hold repair resized
+   * - clock trees on the kit's buffers and inverters (2x to 16x)
+     - The 1x cells are weak and their delay moves most with load,
+       which the 0.15 ns skew target cannot afford.
+     - 3,132 clock nets, every one driven by a clock buffer, clock
+       inverter or one of the 13 instantiated clock gates
+   * - TopMetal2 removed from routing
+     - TopMetal2 belongs to the chip's grid (integration notes, Power).
+     - no TopMetal2 shape in the DEF; sign-off's wire length on
+       TopMetal2 is 0
+   * - 1.2 ns maximum transition in every cell library
+     - The specification's limit is tighter than the kit's own.
+     - no library limit above 1.2 ns; sign-off finds no pin over its
+       limit, and the clock trees reach 0.395 ns at most
+
+Wire values
+-----------
+
+The estimates before detailed routing use one resistance and capacitance
+a micron for each routing layer (``flow/layer_rc.tcl``). They were fitted
+by ``make rc-correlation`` to OpenRCX extraction of the routed layout of
+685b9a0. Resistance is fitted against routed length, capacitance against
+the length that the global-route estimate counts, so that each net's
+estimated capacitance matches its extraction. The kit's own values put
+Metal2 and Metal3 at three to six times the extracted resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Fitted on
+     - Refit on 8463e85, R / C
+   * - Metal1
+     - none fitted
+     - none fitted
+     - not a routing layer
+     -
+   * - Metal2
+     - 0.447
+     - 0.1283
+     - 685b9a0
+     - 0.443 / 0.1260
+   * - Metal3
+     - 0.445
+     - 0.1464
+     - 685b9a0
+     - 0.442 / 0.1490
+   * - Metal4
+     - 0.434
+     - 0.1392
+     - 685b9a0
+     - 0.432 / 0.1399
+   * - Metal5
+     - 0.436
+     - 0.1427
+     - 685b9a0
+     - 0.438 / 0.1419
+   * - TopMetal1
+     - 0.013
+     - 0.1368
+     - 685b9a0
+     - too little wire for R / 0.1298
+   * - Via1 to Via4
+     - 20 a cut
+     -
+     - technology LEF, confirmed by the fit (20.06)
+     -
+
+Metal1 carries no routed signal wire, because signal routing starts on
+Metal2, so the estimates never put wire on it and there is nothing to fit.
+TopMetal1 carries about 53 mm of signal wire in the whole block, and its
+refit capacitance is 5% below the committed value. Every other value is
+within 2% of its refit.
+
+On the final layout (8463e85) the 1,000 worst setup paths of the global
+route, timed again on the OpenRCX extraction, differ in data-path delay by
+4.97% at most and 0.49% on average (95th percentile 1.36%), against a
+target of 5%. The committed values therefore hold, and the flow was not
+rebuilt with new ones. The worst paths run from the sequencer into the
+register block's read data, whose long wires the estimate reads faster
+than the extraction. The margin to the target is small, so this is the
+first place to look after a change of the placement.
+
+The kit's extraction rules are nominal only. Sign-off times the slow
+corner with their capacitance scaled by 1.12 and the fast corner by 0.88,
+and since 8463e85 the flow reads its routed block the same way: detailed
+routing writes the nominal ``final.spef`` and the corner files
+``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef``, which its
+slack report, the insertion delay, the clock-tree slew and the timing
+models read. On 8463e85 the flow reads setup at +0.266 ns and hold at
++0.047 ns, against sign-off's +0.298 and +0.038 ns. Before, on nominal
+parasitics, the flow read 07bbc05 193 ps more optimistic than sign-off.
+
+The estimates stay nominal, and the setup margins below absorb the
+difference. We tried corner values for the estimates too. The same
+scaled values for both corners slowed a test path by 180 ps, as expected,
+but different values for the two corners slowed it by 570 ps, so the
+router does not apply corner values as we would read them.
+
+Margin schedule
+---------------
+
+Each stage repairs setup to a margin above zero, because the stages after
+it see the block worse than it does. Every hold repair keeps 0.1 ns. The
+margins come from the measured differences between each stage's reading
+and sign-off's on the routed block, at the slow corner for setup and the
+fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 12 12 12 12
+
+   * - Reading less sign-off's (ns)
+     - Margin
+     - 6867ddd
+     - b3bf553
+     - 77f1c2c
+     - 07bbc05
+     - 8463e85
+   * - setup, placement
+     - 0.20
+     - -0.384
+     - -0.258
+     - -0.228
+     - -0.134
+     - -0.238
+   * - setup, clock tree
+     - 0.40
+     - +0.246
+     - +0.168
+     - +0.131
+     - +0.225
+     - +0.121
+   * - setup, global route
+     - 0.35
+     - +0.150
+     - +0.125
+     - +0.198
+     - +0.298
+     - +0.211
+   * - setup, routed block
+     - none
+     - +0.035
+     - +0.058
+     - +0.095
+     - +0.193
+     - -0.032
+   * - hold, clock tree and global route
+     - 0.10
+     - +0.032
+     - +0.050
+     - +0.061
+     - +0.052
+     - +0.062
+   * - hold, routed block
+     - none
+     - +0.021
+     - +0.020
+     - +0.023
+     - +0.020
+     - +0.009
+
+The routed block was read on nominal parasitics up to 07bbc05 and on the
+corner parasitics since. The placement stage reads below sign-off, since
+its repair comes before the clock tree and the ties, so its margin only
+guards a later change of the placement. The global-route margin was
+0.15 ns until 77f1c2c, 0.25 ns at 07bbc05 and is now 0.35 ns, above the
+largest difference seen. Hold keeps about 40 ps of its margin.
+
+The figures of 6867ddd and b3bf553 come from rebuilding those commits,
+which gave the signed-off DEF byte for byte. The sign-off figures of
+77f1c2c and 07bbc05 come from the slack checks of whole runs that were
+stopped after them, once the margin schedule had failed on them.
+
+``make margins`` judges each stage's reading, less its margin, against
+the flow's routed block and, where ``build/signoff`` holds a run of the
+same layout, sign-off's slack, and fails where a stage is still more
+optimistic. In its table, *less* is the stage's slack less its margin,
+and *seen* is the stage's slack less that of the reference beside it. On
+the final layout (8463e85, sign-off record ``runs/signoff-8463e85.rst``):
+
+::
+
+    setup (ns)
+    stage          corner     slack   margin     less  extracted    seen   sign-off    seen  verdict
+    placement      slow       0.060    0.200   -0.140      0.266  -0.206      0.298  -0.238  ok
+    placement      fast       2.125    0.200    1.925      2.421  -0.296      2.441  -0.316  ok
+    clock tree     slow       0.419    0.400    0.019      0.266   0.153      0.298   0.121  ok
+    clock tree     fast       2.125    0.400    1.725      2.421  -0.296      2.441  -0.316  ok
+    global route   slow       0.509    0.350    0.159      0.266   0.243      0.298   0.211  ok
+    global route   fast       2.381    0.350    2.031      2.421  -0.040      2.441  -0.060  ok
+    hold (ns)
+    stage          corner     slack   margin     less  extracted    seen   sign-off    seen  verdict
+    clock tree     slow       0.168    0.100    0.068      0.173  -0.005      0.161   0.007  ok
+    clock tree     fast       0.100    0.100    0.000      0.047   0.053      0.038   0.062  ok
+    global route   slow       0.177    0.100    0.077      0.173   0.004      0.161   0.016  ok
+    global route   fast       0.100    0.100    0.000      0.047   0.053      0.038   0.062  ok
+    extracted      slow       0.173    0.100    0.073      0.161   0.012  ok
+    extracted      fast       0.047    0.100   -0.053      0.038   0.009  ok
+    margin_schedule: pass
