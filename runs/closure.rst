@@ -89,9 +89,9 @@ then passed with 0 registers breaking a rule.
 Global-route overflow
 ---------------------
 
-Seen in the global route of b3bf553 (``global-route-overflow.rst``)::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+Seen in the global route of b3bf553 (``global-route-overflow.rst``): one
+gcell edge ended one track over its adjusted Metal2 capacity, with free
+tracks, as the router reported (``tools/logs/global-route-b3bf553.txt``).
 
 The lanes' multiplexers packed the five-pin a22oi, nand4 and nor4 cells as
 densely as any other cell. They now keep one free site beside them, and

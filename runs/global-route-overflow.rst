@@ -3,11 +3,9 @@ Global-route overflow: room for the pin-dense cells
 
 The layout of b3bf553 passed sign-off, but its global route ended one track
 over the adjusted Metal2 capacity on one gcell edge, and the router put its
-tightest area at 104% of what detailed routing fills with ease::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-    Metal2          769289        184242           23.95%             0 /  1 /  1
-    Tightest area (705.6, 1281.6) (734.4, 1310.4) um: 104% of what detailed routing can fill
+tightest area at 104% of what detailed routing fills with ease, in the
+area (705.6, 1281.6) to (734.4, 1310.4) um. The router's lines are kept in
+``tools/logs/global-route-b3bf553.txt``.
 
 Detailed routing left no marker, but a hand-off must start detailed routing
 from a clean global route. Keeping back more of Metal2 (a share of 0.38
