@@ -10,6 +10,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+import route_rounds  # noqa: E402  the router's per-round overflow lines
+
 STAGES = [
     ("placement", "8_place_report", "8_detail_place", "placement"),
     ("clock tree", "10_cts", "10_cts", "placement"),
@@ -58,7 +61,12 @@ def overflow(path):
                       text, re.S)
     if not match:
         fail(f"{path} has no final congestion report")
-    rounds = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", text)
+    try:
+        rounds = route_rounds.rounds(text)
+    except ValueError as error:
+        fail(str(error))
+    if not rounds:
+        fail(f"{path} reports no global-route round")
     return int(match.group(4)), rounds
 
 
@@ -99,7 +107,9 @@ def main():
         lines.append("   * - " + row[0])
         lines.extend("     - " + cell for cell in row[1:])
     lines += ["",
-              f"Global route: overflow by round {', '.join(rounds)} tracks, then {total_overflow} in the final "
+              f"Global route: overflow of {rounds[0]} tracks after the first routes, then "
+              f"{', '.join(str(tracks) for tracks in rounds[1:]) or 'no further rounds'} by round of rerouting, "
+              f"and {total_overflow} in the final "
               "congestion report; the router stops with an error on overflow left at the end.",
               "Placement slack is read with ideal clocks before the tree's useful skew and repair."]
     print("\n".join(lines))
