@@ -79,7 +79,9 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the routed
 layout in the flow's build folder, rebuilding the layout first where its
 inputs changed, and then checks each of them. The figures in these notes
-come from the views of the layout of commit 8463e85.
+come from the views of the layout of commit 8463e85. Release 1.0 (commit
+eb0b469) builds the same routed DEF, byte for byte, and its release run
+(``runs/release-1.0.rst``) wrote and checked the same views.
 
 .. list-table::
    :header-rows: 1

@@ -142,3 +142,14 @@ routed layout.
      - 0
      - 67.4%, 2,953,667 um2 of cells
      - SIGNOFF PASS, 29 checks; own measurements pass
+   * - ``release-1.0.rst``
+     - eb0b469 (DEF of 8463e85)
+     - clean checkout, ``make signoff``, release run
+     - +0.298
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 67.4%, 2,953,667 um2 of cells
+     - SIGNOFF PASS, 30 checks, nothing open; own measurements pass;
+       release 1.0
