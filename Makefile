@@ -309,6 +309,28 @@ mutant-proofs:
 signoff-early: $(FLOW_DIR)/8_detail_place.stamp
 	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
 
+# ECO 1 (revision 2), made on a copy of the release's routed layout. The patches in eco/ are applied to
+# copies of rtl/, tb/ and model/ under build/eco/src; the patched RTL is synthesized once whole, as the
+# reference of the equivalence proofs.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DIR)/sources.stamp
+$(ECO_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ --in scripts/eco_sources.sh --list rtl/files.f --list tb/bench.f --in model/rvr_model.py \
+	    --in model/signals.py $(foreach patch,$(ECO_PATCHES),--in $(patch)) --log $(ECO_DIR)/sources.log \
+	    -- scripts/eco_sources.sh $(ECO_SRC) $(ECO_PATCHES)
+
+eco-synth: $(ECO_DIR)/synth/synth.stamp
+$(ECO_DIR)/synth/synth.stamp: $(ECO_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(ECO_DIR)/synth
+	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(ECO_SRC)/files.f $(CONSTRAINTS) --log $(ECO_DIR)/synth/synth.log \
+	    -- $(SYNTH_RUN) $(KIT) $(ECO_SRC)/files.f constraints/flow.sdc $(ECO_DIR)/synth $(THREADS)
+
 FORCE:
 
 # continuous integration, the README's test command

@@ -1,7 +1,10 @@
 Lonato-RVR interface specification
 ==================================
 
-This is what the block shows at its ports and registers. Arithmetic,
+This is what the block shows at its ports and registers, in two
+revisions: revision 1 is release 1.0, and revision 2 (release 1.1) adds the
+``CENSORED_GATES`` register and changes ``ID``. Nothing else differs
+between them: ports, beats, order, latency and throughput are the same. Arithmetic,
 schedule and reset rules are in the specification (``doc/specification.rst``).
 A transfer on a valid/ready pair happens at a rising edge of its clock at
 which both are high.
@@ -208,7 +211,7 @@ domain.
      - ``ID``
      - RO
      - register
-     - 0x52565201
+     - 0x52565201 in revision 1, 0x52565202 in revision 2
    * - 0x004
      - ``CONTROL``
      - WO
@@ -246,6 +249,13 @@ domain.
      - RW banked
      - register
      - bits 3:0, half width of the notch in bins
+   * - 0x020
+     - ``CENSORED_GATES``
+     - RO
+     - core
+     - revision 2 only: bits 15:0, gates whose strong beat left with
+       ``weak_censored`` set since the core reset, saturating (see
+       `Censored-gate count`_); in revision 1 an address not listed
    * - 0x100 + 4i
      - ``CODE[i]``, i < 64
      - RW banked
@@ -270,7 +280,8 @@ domain.
 
 Write data bits above a field are ignored. Reset values: ``CONTROL`` and
 ``STATUS.COMMIT_PENDING`` 0, ``CURRENT_BANK`` 0 (core reset),
-``DROPPED_GATES`` 0 (core reset). The tables have no reset value.
+``DROPPED_GATES`` 0 (core reset), and in revision 2 ``CENSORED_GATES`` 0
+(core reset). The tables have no reset value.
 
 Responses
 ~~~~~~~~~
@@ -282,8 +293,8 @@ Responses
    * - Access
      - Response
      - Effect
-   * - an address not listed, or a write to ``ID``, ``STATUS`` or
-       ``DROPPED_GATES``
+   * - an address not listed, or a write to ``ID``, ``STATUS``,
+       ``DROPPED_GATES`` or (revision 2) ``CENSORED_GATES``
      - SLVERR
      - none; reads return 0
    * - read of ``CONTROL``
@@ -309,6 +320,25 @@ same ``s_axi_aclk`` cycle, the write is performed first, so a read of the
 same address returns the new value. Access time to core registers depends
 on the noise macro's traffic but is at most 8 ``s_axi_aclk`` cycles from the
 handshake to the response.
+
+Censored-gate count
+~~~~~~~~~~~~~~~~~~~
+
+Revision 2 only. ``CENSORED_GATES`` counts a gate when its strong beat is
+transferred on ``mom_`` (``mom_valid`` and ``mom_ready`` high at a ``clk``
+edge) with ``weak_censored`` (bit 107) set. Weak beats carry
+``weak_censored`` = 0 and are never counted. The count stops at 0xFFFF, is
+cleared by the core reset (``rst_n``) and by nothing else: ``s_axi_aresetn``
+leaves it, and writes to it are refused with SLVERR. It is read through the
+core handshake exactly as ``DROPPED_GATES`` is, with the same responses and
+the same 8-cycle access bound.
+
+Timing of a count. A transfer at a ``clk`` edge is in the count from the
+second ``clk`` edge after it (one edge registers the transfer, the next
+adds it). The core takes the count for a read more than 2 ``clk`` cycles
+after the read's address handshake, so a read returns every counted
+transfer made at a ``clk`` edge before its address handshake, and none made
+after its response. Transfers in between may or may not be in it.
 
 Around resets. During ``s_axi_aresetn`` low and 2 ``s_axi_aclk`` cycles
 after, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are

@@ -11,6 +11,10 @@ formats and registers are given in the interface specification
 (``doc/interface.rst``); this document gives the function, the arithmetic
 to the bit, the schedule, the clocks and resets, and the physical plan.
 
+Two revisions are described. Revision 1 is release 1.0; revision 2
+(release 1.1, made as an ECO on release 1.0's layout) adds the
+``CENSORED_GATES`` count and changes ``ID``, and changes nothing else.
+
 Every rule that verification needs is stated once, here or in the
 interface specification. The reference model (``model/``) implements this
 document and nothing else.
@@ -192,7 +196,11 @@ entry, ``Ls = lg(S[s])``, ``Lw = lg(S[w])``, ``L0 = lg(R0)``,
     weak_censored = floor_ok and not ratio_ok
 
 ``WEAK_FLOOR`` (signed) and ``RECOVERY_LIMIT`` (unsigned) come from the
-gate's table bank. Only R(T2) enters ``S``, because its 32 products span
+gate's table bank. In revision 2 every gate whose strong beat leaves with
+``weak_censored`` is counted in ``CENSORED_GATES`` when that beat is
+transferred (interface specification, Censored-gate count), so that the
+software that tunes ``RECOVERY_LIMIT`` sees how often a weak trip was
+found and then censored. Only R(T2) enters ``S``, because its 32 products span
 whole periods of the code, so the code cancels every other trip from it.
 R(T1) has 31 products and keeps one product of every other trip, about
 5 octaves under the strong trip, which would look like a weak trip.
@@ -546,10 +554,11 @@ start at any point of a transfer between the clocks.
 
 - clears the demodulator, lanes, sequencer, dealias unit, reorder store
   state and output, drops every gate in flight and every undelivered beat;
-- makes bank 0 current and clears the bank use counts and
-  ``DROPPED_GATES``;
+- makes bank 0 current and clears the bank use counts,
+  ``DROPPED_GATES`` and, in revision 2, ``CENSORED_GATES``;
 - holds ``smp_ready`` and ``mom_valid`` low until 4 cycles after release;
-- makes AXI accesses to the core domain (``NOISE``, ``DROPPED_GATES``)
+- makes AXI accesses to the core domain (``NOISE``, ``DROPPED_GATES``,
+  and in revision 2 ``CENSORED_GATES``)
   complete with SLVERR and no effect from the register block's next cycle
   until 4 ``s_axi_aclk`` cycles after release. An access already handed to
   the core when the reset starts may or may not have taken effect and ends
@@ -564,7 +573,8 @@ The table flip-flops and every AXI transfer to the register domain go on.
   ``s_axi_`` ready and valid output low until 2 ``s_axi_aclk`` cycles
   after release;
 - keeps both table banks and the current bank. The core goes on, and its
-  gates keep their tables.
+  gates keep their tables. ``DROPPED_GATES`` and ``CENSORED_GATES`` keep
+  their counts.
 
 A noise write handed to the core when the register domain is reset is
 either done whole or not at all.
