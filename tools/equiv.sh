@@ -2,6 +2,7 @@
 # Equivalence of a netlist with the RTL, with gatesyn's reference and eqcheck
 # usage: tools/equiv.sh [--scan] RUN_DIR NETLIST STAGES
 # --scan takes scan_out off both designs and holds scan_en at 0, for a netlist with stitched chains.
+# RTL_LIST names the RTL's file list (default rtl/files.f), such as an ECO's patched copy.
 set -euo pipefail
 
 scan=0
@@ -15,7 +16,8 @@ stages=$(readlink -m "$3")
 threads=${VERIFY_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-3600}
 root=$(pwd)
-for input in "$netlist" "$stages" rtl/files.f build/kit/kit.tcl; do
+rtl_list=${RTL_LIST:-rtl/files.f}
+for input in "$netlist" "$stages" "$rtl_list" build/kit/kit.tcl; do
     if [ ! -e "$input" ]; then
         echo "equiv: missing $input"
         exit 1
@@ -36,7 +38,7 @@ for lib in $(sed -n 's/^set kit(lib,slow) {\(.*\)}/\1/p' "$root/build/kit/kit.tc
     libraries+=(--lib "$lib")
     liberty_list+="${liberty_list:+, }'$lib'"
 done
-sources=$(sed -e 's/[#].*//' -e '/^\s*$/d' -e "s#^#$root/#" "$root/rtl/files.f")
+sources=$(sed -e 's/[#].*//' -e '/^\s*$/d' -e "s#^#$root/#" "$root/$rtl_list")
 reference_options=()
 if [ "$scan" -eq 1 ]; then
     reference_options=(--remove-port scan_out)
