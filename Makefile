@@ -98,34 +98,130 @@ check: $(FLOW_DIR)/8_detail_place.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --settings flow/settings.tcl \
 	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
 
-# measurements of the routed layout, with its extracted parasitics of each corner
-FINAL := DATABASE=$(FLOW_DIR)/final.odb
+# ECO 1 (revision 2), made on a copy of the release's routed layout. The patches in eco/ are applied to
+# copies of rtl/, tb/ and model/ under build/eco/src; the patched RTL is synthesized once whole, as the
+# reference of the equivalence proofs.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
 
-insertion: $(FLOW_DIR)/12_detail_route.stamp
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DIR)/sources.stamp
+$(ECO_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ --in scripts/eco_sources.sh --list rtl/files.f --list tb/bench.f --in model/rvr_model.py \
+	    --in model/signals.py $(foreach patch,$(ECO_PATCHES),--in $(patch)) --log $(ECO_DIR)/sources.log \
+	    -- scripts/eco_sources.sh $(ECO_SRC) $(ECO_PATCHES)
+
+eco-synth: $(ECO_DIR)/synth/synth.stamp
+$(ECO_DIR)/synth/synth.stamp: $(ECO_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(ECO_DIR)/synth
+	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(ECO_SRC)/files.f $(CONSTRAINTS) --log $(ECO_DIR)/synth/synth.log \
+	    -- $(SYNTH_RUN) $(KIT) $(ECO_SRC)/files.f constraints/flow.sdc $(ECO_DIR)/synth $(THREADS)
+
+# the new module's own synthesis and the register block's new logic, as data for the netlist stage
+ECO_PATCH := $(ECO_DIR)/patch
+$(ECO_PATCH)/censored_count.stamp: $(ECO_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(ECO_PATCH)
+	@$(STAMP) $@ --in tools/synth_module.tcl --in $(KIT) --in eco/patch.sdc --in $(ECO_SRC)/rtl/rvr_censored_count.sv \
+	    --in scripts/eco_netlist.py --log $(ECO_PATCH)/censored_count.log \
+	    -- sh -c '$(SYNTH_MODULE) $(KIT) rvr_censored_count $(ECO_PATCH)/censored_count.v eco/patch.sdc \
+	    $(ECO_SRC)/rtl/rvr_censored_count.sv && $(PYTHON) scripts/eco_netlist.py $(ECO_PATCH)/censored_count.v \
+	    --top rvr_censored_count -o $(ECO_PATCH)/censored_count.tcl'
+$(ECO_PATCH)/regs_patch.stamp: $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(ECO_PATCH)
+	@$(STAMP) $@ --in tools/synth_module.tcl --in $(KIT) --in eco/regs_patch.sv --in scripts/eco_netlist.py \
+	    --log $(ECO_PATCH)/regs_patch.log \
+	    -- sh -c '$(SYNTH_MODULE) $(KIT) rvr_regs_patch $(ECO_PATCH)/regs_patch.v none eco/regs_patch.sv \
+	    && $(PYTHON) scripts/eco_netlist.py $(ECO_PATCH)/regs_patch.v --top rvr_regs_patch -o $(ECO_PATCH)/regs_patch.tcl'
+
+# ECO stages, each from the database of the one before; the first starts from a copy of the release's
+# routed database, which the release's unchanged stages build.
+ECO_ENV := FLOW_DIR=$(ECO_FLOW) RELEASE_REGISTERS=$(FLOW_DIR)/synth/registers.tsv \
+	SYNCHRONIZERS=$(FLOW_DIR)/synth/synchronizers.txt ECO_PATCH_DIR=$(ECO_PATCH)
+ECO_COMMON := $(COMMON) --in flow/eco_common.tcl
+
+$(ECO_FLOW)/eco_0_start.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
+	@mkdir -p $(ECO_FLOW)
+	@$(STAMP) $@ --in $(FLOW_DIR)/final.odb -- cp $(FLOW_DIR)/final.odb $(ECO_FLOW)/eco_0_start.odb
+
+define eco_stage
+$(ECO_FLOW)/$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ --in flow/$(3).tcl $$(ECO_COMMON) $(4) --log $(ECO_FLOW)/$(1).log -- env $$(ECO_ENV) $$(PNR_RUN) flow/$(3).tcl
+endef
+
+$(eval $(call eco_stage,eco_1_netlist,$(ECO_FLOW)/eco_0_start.stamp $(ECO_PATCH)/censored_count.stamp \
+	$(ECO_PATCH)/regs_patch.stamp,eco_netlist,--in $(ECO_FLOW)/eco_0_start.odb --in $(ECO_PATCH)/censored_count.tcl \
+	--in $(ECO_PATCH)/regs_patch.tcl --in $(FLOW_DIR)/synth/registers.tsv))
+$(eval $(call eco_stage,eco_2_place,$(ECO_FLOW)/eco_1_netlist.stamp,eco_place,--in $(ECO_FLOW)/eco_1_netlist.odb \
+	--in $(ECO_FLOW)/eco_1_added.txt))
+$(eval $(call eco_stage,eco_3_clock,$(ECO_FLOW)/eco_2_place.stamp,eco_clock,$(CONSTRAINTS) --in $(ECO_FLOW)/eco_2_place.odb \
+	--in $(ECO_FLOW)/eco_1_added.txt --in $(FLOW_DIR)/synth/registers.tsv --in $(FLOW_DIR)/synth/synchronizers.txt))
+$(eval $(call eco_stage,eco_4_global_route,$(ECO_FLOW)/eco_3_clock.stamp,eco_global_route,$(CONSTRAINTS) \
+	--in $(ECO_FLOW)/eco_3_clock.odb --in $(ECO_FLOW)/eco_1_added.txt --in $(ECO_FLOW)/eco_3_added.txt \
+	--in $(ECO_FLOW)/eco_1_touched.txt --in $(ECO_FLOW)/eco_3_touched.txt --in tools/route_overflow.tcl))
+$(eval $(call eco_stage,eco_5_detail_route,$(ECO_FLOW)/eco_4_global_route.stamp,eco_detail_route,$(CONSTRAINTS) \
+	--in $(ECO_FLOW)/eco_4_global_route.odb --in $(ECO_FLOW)/eco_4_added.txt --in $(ECO_FLOW)/eco_fillers.txt \
+	--in scripts/scale_spef.py))
+
+$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/eco_5_detail_route.stamp FORCE
+	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(ECO_FLOW)/final.def --log $(ECO_FLOW)/gds.log \
+	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds
+
+.PHONY: eco eco-route
+eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
+eco: eco-route $(ECO_FLOW)/gds.stamp
+
+# The measurements below judge the ECO's layout (release 1.1) unless LAYOUT=release names release 1.0's.
+LAYOUT ?= eco
+ifeq ($(LAYOUT),release)
+LAYOUT_DIR := $(FLOW_DIR)
+ROUTED := $(FLOW_DIR)/12_detail_route.stamp
+LAYOUT_GDS := $(FLOW_DIR)/gds.stamp
+LAYOUT_STAGES := --flow $(FLOW_DIR)
+SIGNOFF_CONFIG := signoff/lonato_rvr.toml
+SIGNOFF_OUT := build/signoff
+else ifeq ($(LAYOUT),eco)
+LAYOUT_DIR := $(ECO_FLOW)
+ROUTED := $(ECO_FLOW)/eco_5_detail_route.stamp
+LAYOUT_GDS := $(ECO_FLOW)/gds.stamp
+LAYOUT_STAGES := --flow $(ECO_FLOW) --global-route eco_4_global_route --database eco_5_detail_route
+SIGNOFF_CONFIG := signoff/lonato_rvr_eco1.toml
+SIGNOFF_OUT := build/signoff_eco1
+else
+$(error LAYOUT must be release or eco, not $(LAYOUT))
+endif
+
+# measurements of the routed layout, with its extracted parasitics of each corner
+FINAL := DATABASE=$(LAYOUT_DIR)/final.odb
+
+insertion: $(ROUTED)
 	@status=0; for corner in slow typ fast; do \
-	    log=$(FLOW_DIR)/insertion_$$corner.log; \
-	    $(FINAL) SPEF=$(FLOW_DIR)/final_$$corner.spef CORNER=$$corner $(PNR_RUN) scripts/insertion_delay.tcl > $$log 2>&1 \
+	    log=$(LAYOUT_DIR)/insertion_$$corner.log; \
+	    $(FINAL) SPEF=$(LAYOUT_DIR)/final_$$corner.spef CORNER=$$corner $(PNR_RUN) scripts/insertion_delay.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep '^insertion_delay\|^clock\|^clk\|rror' $$log; \
 	done; exit $$status
 
-clock-slew: $(FLOW_DIR)/12_detail_route.stamp
+clock-slew: $(ROUTED)
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \
-	    log=$(FLOW_DIR)/clock_slew_$${mode}_$$corner.log; \
-	    $(FINAL) SPEF=$(FLOW_DIR)/final_$$corner.spef CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl \
+	    log=$(LAYOUT_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    $(FINAL) SPEF=$(LAYOUT_DIR)/final_$$corner.spef CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl \
 	        > $$log 2>&1 || status=1; \
 	    grep '^clock_slew\|rror' $$log; \
 	done; done; exit $$status
 
-rc-correlation: $(FLOW_DIR)/12_detail_route.stamp
-	$(PYTHON) scripts/rc_correlation.py --pnr "$(PNR_RUN)" --flow $(FLOW_DIR) --kit $(KIT)
+rc-correlation: $(ROUTED)
+	$(PYTHON) scripts/rc_correlation.py --pnr "$(PNR_RUN)" $(LAYOUT_STAGES) --kit $(KIT)
 
-# against sign-off's slack too, where build/signoff holds a run
-margins: $(FLOW_DIR)/12_detail_route.stamp
+# against sign-off's slack too, where the layout's sign-off folder holds a run
+margins: $(ROUTED)
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
-	    $(if $(wildcard build/signoff/report.json),--signoff build/signoff/report.json)
+	    $(if $(filter eco,$(LAYOUT)),--eco $(ECO_FLOW)) \
+	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 
-# Hand-off views in build/views, written from the routed layout of FLOW_DIR, each checked after its check has
+# Hand-off views in build/views, written from the routed layout of LAYOUT, each checked after its check has
 # been seen to reject a broken copy
 VIEWS := build/views
 VIEW_LOGS := build/views_logs
@@ -168,13 +264,13 @@ define writes
 	@env VIEWS_DIR=$(VIEWS) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
 endef
 
-views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
+views: $(ROUTED) $(LAYOUT_GDS)
 	@rm -rf $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
 	@mkdir -p $(VIEWS) $(VIEW_LOGS) $(VIEW_BAD)
-	cp $(FLOW_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS)/lonato_rvr.v
-	cp $(FLOW_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
-	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(VIEWS)/lonato_rvr_$$corner.spef; done
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS)/lonato_rvr.gds
+	cp $(LAYOUT_DIR)/final.v $(VIEWS)/lonato_rvr.v
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS)/lonato_rvr.spef
+	for corner in $(VIEW_CORNERS); do cp $(LAYOUT_DIR)/final_$$corner.spef $(VIEWS)/lonato_rvr_$$corner.spef; done
 	$(call writes,lef,VIEW=lef)
 	$(call writes,sdc_func,VIEW=sdc MODE=func)
 	$(call writes,sdc_shift,VIEW=sdc MODE=shift)
@@ -238,13 +334,13 @@ views: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/gds.stamp
 	$(GDS_CHECK) --lef $(VIEWS)/lonato_rvr.lef
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR), first on a test layout with one miss
-tm2-spacing: $(FLOW_DIR)/gds.stamp
-	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --self-test $(FLOW_DIR)/tm2_self_test.gds $(FLOW_DIR)/final.gds
+tm2-spacing: $(LAYOUT_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --self-test $(LAYOUT_DIR)/tm2_self_test.gds $(LAYOUT_DIR)/final.gds
 
 # reset rules at the crossings between clk and s_axi_aclk, first on a small netlist and two broken copies of it
 RESET_CROSSINGS = $(PYTHON) scripts/reset_crossings.py \
 	    $$(sed -n "s/^set kit(lib,slow) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--lib &/g")
-reset-crossings: $(FLOW_DIR)/12_detail_route.stamp
+reset-crossings: $(ROUTED)
 	@mkdir -p build/reset_crossings
 	@sed 's/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(high)/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(a_reset_n)/' \
 	    tests/reset_crossings/good.v > build/reset_crossings/launch_async.v
@@ -259,20 +355,20 @@ reset-crossings: $(FLOW_DIR)/12_detail_route.stamp
 	        --synchronizers tests/reset_crossings/synchronizers.txt; then \
 	        echo "reset_crossings: $$netlist.v passed but breaks a rule"; exit 1; fi; \
 	done
-	$(RESET_CROSSINGS) $(FLOW_DIR)/final.v --clock clk --clock s_axi_aclk \
-	    --synchronizers $(FLOW_DIR)/synth/synchronizers.txt --report $(FLOW_DIR)/reset_crossings.tsv
+	$(RESET_CROSSINGS) $(LAYOUT_DIR)/final.v --clock clk --clock s_axi_aclk \
+	    --synchronizers $(FLOW_DIR)/synth/synchronizers.txt --report $(LAYOUT_DIR)/reset_crossings.tsv
 
 # the kit set-up's tightenings in the routed layout, first on two broken copies that must fail
-tightenings: $(FLOW_DIR)/12_detail_route.stamp
+tightenings: $(ROUTED)
 	@mkdir -p build/tightenings
-	@sed 's/^\( *- clkbuf_0_clk \)sg13g2_buf_16 /\1sg13g2_buf_1 /' $(FLOW_DIR)/final.def > build/tightenings/weak_clock_root.def
-	@sed '0,/+ ROUTED Metal5 /s//+ ROUTED TopMetal2 /' $(FLOW_DIR)/final.def > build/tightenings/topmetal2_wire.def
+	@sed 's/^\( *- clkbuf_0_clk \)sg13g2_buf_16 /\1sg13g2_buf_1 /' $(LAYOUT_DIR)/final.def > build/tightenings/weak_clock_root.def
+	@sed '0,/+ ROUTED Metal5 /s//+ ROUTED TopMetal2 /' $(LAYOUT_DIR)/final.def > build/tightenings/topmetal2_wire.def
 	@for layout in weak_clock_root topmetal2_wire; do \
 	    if $(PYTHON) scripts/kit_tightenings.py --def build/tightenings/$$layout.def --kit $(KIT) > build/tightenings/$$layout.log; then \
 	        echo "kit_tightenings: $$layout.def passed but breaks a tightening"; exit 1; fi; \
 	    grep FAIL build/tightenings/$$layout.log; \
 	done
-	$(PYTHON) scripts/kit_tightenings.py --def $(FLOW_DIR)/final.def --kit $(KIT)
+	$(PYTHON) scripts/kit_tightenings.py --def $(LAYOUT_DIR)/final.def --kit $(KIT)
 
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
 feed-points: $(FLOW_DIR)/5_power.stamp
@@ -308,28 +404,6 @@ mutant-proofs:
 # sign-off's early checks on the placed layout
 signoff-early: $(FLOW_DIR)/8_detail_place.stamp
 	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
-
-# ECO 1 (revision 2), made on a copy of the release's routed layout. The patches in eco/ are applied to
-# copies of rtl/, tb/ and model/ under build/eco/src; the patched RTL is synthesized once whole, as the
-# reference of the equivalence proofs.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_DIR)/sources.stamp
-$(ECO_DIR)/sources.stamp: FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ --in scripts/eco_sources.sh --list rtl/files.f --list tb/bench.f --in model/rvr_model.py \
-	    --in model/signals.py $(foreach patch,$(ECO_PATCHES),--in $(patch)) --log $(ECO_DIR)/sources.log \
-	    -- scripts/eco_sources.sh $(ECO_SRC) $(ECO_PATCHES)
-
-eco-synth: $(ECO_DIR)/synth/synth.stamp
-$(ECO_DIR)/synth/synth.stamp: $(ECO_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
-	@mkdir -p $(ECO_DIR)/synth
-	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(ECO_SRC)/files.f $(CONSTRAINTS) --log $(ECO_DIR)/synth/synth.log \
-	    -- $(SYNTH_RUN) $(KIT) $(ECO_SRC)/files.f constraints/flow.sdc $(ECO_DIR)/synth $(THREADS)
 
 FORCE:
 

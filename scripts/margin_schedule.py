@@ -23,6 +23,8 @@ HOLD_STAGES = [
     ("global route", "11_global_route"),
 ]
 FINAL = ("extracted", "12_detail_route")
+ECO_GLOBAL_ROUTE = "eco_4_global_route"
+ECO_FINAL = "eco_5_detail_route"
 
 
 def fail(message):
@@ -98,35 +100,46 @@ def main():
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
     parser.add_argument("--signoff", type=Path, help="report.json of a sign-off run of the same layout")
+    parser.add_argument("--eco", type=Path, help="an ECO's folder, whose global route and routed block take the "
+                        "place of the flow's; placement and the clock tree stay the flow's")
     args = parser.parse_args()
+
+    # (label, folder, stage) of each reading
+    stages = [(label, args.flow, stage, key) for label, stage, key in STAGES]
+    hold_stages = [(label, args.flow, stage) for label, stage in HOLD_STAGES]
+    final = (FINAL[0], args.flow, FINAL[1])
+    if args.eco:
+        stages[-1] = (stages[-1][0], args.eco, ECO_GLOBAL_ROUTE, stages[-1][3])
+        hold_stages[-1] = (hold_stages[-1][0], args.eco, ECO_GLOBAL_ROUTE)
+        final = (FINAL[0], args.eco, ECO_FINAL)
 
     settings = dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", args.settings.read_text(), re.M))
     for key in [key for _, _, key in STAGES] + ["hold_margin"]:
         if key not in settings:
             fail(f"{args.settings} sets no {key}")
-    final_report = args.flow / f"{FINAL[1]}_slack.txt"
+    final_report = final[1] / f"{final[2]}_slack.txt"
     references = {
-        "setup": [(FINAL[0], read_slack(final_report, "setup"))],
-        "hold": [(FINAL[0], read_slack(final_report, "hold"))],
+        "setup": [(final[0], read_slack(final_report, "setup"))],
+        "hold": [(final[0], read_slack(final_report, "hold"))],
     }
     if args.signoff:
-        signoff = read_signoff(args.signoff, args.flow / "final.def")
+        signoff = read_signoff(args.signoff, final[1] / "final.def")
         references["setup"].append(("sign-off", signoff["setup"]))
         references["hold"].append(("sign-off", signoff["hold"]))
 
     violations = 0
     setup_rows = []
-    for label, stage, key in STAGES:
-        for corner, worst in read_slack(args.flow / f"{stage}_slack.txt", "setup").items():
+    for label, folder, stage, key in stages:
+        for corner, worst in read_slack(folder / f"{stage}_slack.txt", "setup").items():
             violations += judge(label, corner, worst, float(settings[key]), references["setup"], setup_rows)
     hold_rows = []
     hold_margin = float(settings["hold_margin"])
-    for label, stage in HOLD_STAGES:
-        for corner, worst in read_slack(args.flow / f"{stage}_slack.txt", "hold").items():
+    for label, folder, stage in hold_stages:
+        for corner, worst in read_slack(folder / f"{stage}_slack.txt", "hold").items():
             violations += judge(label, corner, worst, hold_margin, references["hold"], hold_rows)
     if args.signoff:
         for corner, worst in references["hold"][0][1].items():
-            violations += judge(FINAL[0], corner, worst, hold_margin, references["hold"][1:], hold_rows)
+            violations += judge(final[0], corner, worst, hold_margin, references["hold"][1:], hold_rows)
 
     print_rows("setup (ns)", setup_rows)
     print_rows("hold (ns)", hold_rows)

@@ -119,12 +119,13 @@ def main():
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
     parser.add_argument("--kit", type=Path, default=Path("build/kit/kit.tcl"))
     parser.add_argument("--database", default="12_detail_route", help="the first routed stage")
+    parser.add_argument("--global-route", default="11_global_route", help="the global-route stage before it")
     args = parser.parse_args()
 
     folder = args.flow / "rc"
     folder.mkdir(parents=True, exist_ok=True)
     layout = args.flow / f"{args.database}.def"
-    estimated = args.flow / "11_global_route_paths.txt"
+    estimated = args.flow / f"{args.global_route}_paths.txt"
     for path in (layout, estimated, args.kit):
         if not path.is_file():
             sys.exit(f"rc_correlation: FAIL missing {path}")
@@ -161,7 +162,7 @@ def main():
     for layer in ESTIMATED_LAYERS:
         unit_spef = folder / f"estimate_{layer}.spef"
         run(shlex.split(args.pnr) + ["scripts/rc_estimate.tcl"],
-            {"DATABASE": str(args.flow / "11_global_route.odb"), "SPEF": str(unit_spef), "UNIT_LAYER": layer,
+            {"DATABASE": str(args.flow / f"{args.global_route}.odb"), "SPEF": str(unit_spef), "UNIT_LAYER": layer,
              "LAYERS": " ".join(ESTIMATED_LAYERS)}, folder / f"estimate_{layer}.log")
         counted[layer] = spef_nets(unit_spef)
         unit_spef.unlink()
