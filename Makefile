@@ -317,7 +317,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-model-tests eco-formal
 eco-sources: $(ECO_DIR)/sources.stamp
 $(ECO_DIR)/sources.stamp: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -330,6 +330,14 @@ $(ECO_DIR)/synth/synth.stamp: $(ECO_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORC
 	@mkdir -p $(ECO_DIR)/synth
 	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(ECO_SRC)/files.f $(CONSTRAINTS) --log $(ECO_DIR)/synth/synth.log \
 	    -- $(SYNTH_RUN) $(KIT) $(ECO_SRC)/files.f constraints/flow.sdc $(ECO_DIR)/synth $(THREADS)
+
+# the patched model's censored-gate count and ID
+eco-model-tests: eco-sources
+	$(PYTHON) -m pytest -q tests/test_model_eco.py
+
+# saturation of the censored-gate counter, proved on the counter alone, and seen to fail on a copy that wraps
+eco-formal: eco-sources
+	scripts/eco_formal.sh
 
 FORCE:
 

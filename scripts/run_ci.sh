@@ -21,6 +21,8 @@ step() {
 }
 
 step model python3 -m pytest -q tests/test_model.py
+step eco_model make eco-model-tests
+step eco_formal make eco-formal
 step function signoff run signoff/lonato_rvr.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step route make route THREADS=8
 step flow_results python3 scripts/check_flow_results.py --slack build/flow/12_detail_route_slack.txt --drc build/flow/12_detail_route_drc.rpt
