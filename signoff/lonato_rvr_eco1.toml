@@ -97,3 +97,23 @@ reason = "mom_data[69:0] are the moment beat's reserved zero bits (interface spe
 what = "unread_input"
 names = ["s_axi_wdata*"]
 reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says"
+
+# The ECO leaves every cell of release 1.0's routed layout where it was, and its pins and outline.
+[frozen]
+start = "build/flow/final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "filler cells carry no function; those under the ECO's new cells are taken out, and the rest stand where they were"
+
+# the size of the change, as the ECO record predicts it
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 420
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
