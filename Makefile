@@ -9,7 +9,6 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
 include tools/tools.mk
-include tools/verify.mk
 
 export THREADS FLOW_DIR
 
@@ -190,6 +189,9 @@ LAYOUT_GDS := $(FLOW_DIR)/gds.stamp
 LAYOUT_STAGES := --flow $(FLOW_DIR)
 SIGNOFF_CONFIG := signoff/lonato_rvr.toml
 SIGNOFF_OUT := build/signoff
+LAYOUT_SYNTH := $(FLOW_DIR)/synth
+LAYOUT_RTL := rtl/files.f
+VERIFY_DIR := build/verify
 else ifeq ($(LAYOUT),eco)
 LAYOUT_DIR := $(ECO_FLOW)
 ROUTED := $(ECO_FLOW)/eco_5_detail_route.stamp
@@ -197,9 +199,14 @@ LAYOUT_GDS := $(ECO_FLOW)/gds.stamp
 LAYOUT_STAGES := --flow $(ECO_FLOW) --global-route eco_4_global_route --database eco_5_detail_route
 SIGNOFF_CONFIG := signoff/lonato_rvr_eco1.toml
 SIGNOFF_OUT := build/signoff_eco1
+LAYOUT_SYNTH := $(ECO_DIR)/synth
+LAYOUT_RTL := $(ECO_SRC)/files.f
+VERIFY_DIR := $(ECO_DIR)/verify
 else
 $(error LAYOUT must be release or eco, not $(LAYOUT))
 endif
+
+include tools/verify.mk
 
 # measurements of the routed layout, with its extracted parasitics of each corner
 FINAL := DATABASE=$(LAYOUT_DIR)/final.odb
@@ -231,9 +238,10 @@ margins: $(ROUTED)
 
 # Hand-off views in build/views, written from the routed layout of LAYOUT, each checked after its check has
 # been seen to reject a broken copy
-VIEWS := build/views
-VIEW_LOGS := build/views_logs
-VIEW_BAD := build/views_bad
+# Release 1.0's views, from LAYOUT=release, go to build/release_views.
+VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,build/views)
+VIEW_LOGS := $(VIEWS)_logs
+VIEW_BAD := $(VIEWS)_bad
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
@@ -379,9 +387,9 @@ tightenings: $(ROUTED)
 	$(PYTHON) scripts/kit_tightenings.py --def $(LAYOUT_DIR)/final.def --kit $(KIT)
 
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
-feed-points: $(FLOW_DIR)/5_power.stamp
-	$(PYTHON) scripts/feed_points.py --def $(FLOW_DIR)/5_power.def -o $(FLOW_DIR)/feed_points.toml
-	diff -u signoff/feed_points.toml $(FLOW_DIR)/feed_points.toml
+feed-points: $(ROUTED)
+	$(PYTHON) scripts/feed_points.py --def $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/feed_points.toml
+	diff -u signoff/feed_points.toml $(LAYOUT_DIR)/feed_points.toml
 
 # congestion map of the final global route, from its guides
 MACRO_LEFS = $$(sed -n "s/^set kit(macro_lefs) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--macro-lef &/g")
@@ -393,15 +401,22 @@ congestion-map: $(FLOW_DIR)/11_global_route.stamp
 stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
 
-# Every level from the checkout to GDS, the whole sign-off run and the project's own measurements. Each step
-# runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the release bars.
+# Every level from the checkout to GDS, release 1.0's layout and ECO 1's, the whole sign-off run of each and the
+# project's own measurements of each. Each step runs even if one before it failed, and the target fails if any
+# did. SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
-	reset-crossings stage-table congestion-map tightenings views equiv
-signoff: final gds place
+	reset-crossings tightenings views equiv
+RELEASE_ONLY_STEPS := stage-table congestion-map
+signoff: final gds place eco
 	@status=0; \
 	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
+	for step in $(SIGNOFF_STEPS) $(RELEASE_ONLY_STEPS); do \
+	    echo "=== release 1.0: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=release \
+	        || { status=1; echo "=== release 1.0: $$step FAILED"; }; \
+	done; \
+	signoff run signoff/lonato_rvr_eco1.toml $(SIGNOFF_OPTIONS) --out build/signoff_eco1 || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; $(MAKE) --no-print-directory $$step DATABASE=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$step FAILED"; }; \
+	    echo "=== ECO 1: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=eco || { status=1; echo "=== ECO 1: $$step FAILED"; }; \
 	done; exit $$status
 
 # the surviving mutants change no output: formal proofs and a four-state run of the engine

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--slack", required=True, help="the detailed route's slack table")
     parser.add_argument("--drc", required=True, help="the router's DRC report")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", default="lonato_rvr", help="the sign-off configuration's name in pending keys")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending) if pathlib.Path(args.pending).exists() else []
@@ -40,7 +41,7 @@ def main():
         corner, check, worst, total = fields[0], fields[1], float(fields[2]), float(fields[3])
         rows += 1
         print(f"{corner:5} {check:6} worst {worst:+.3f} ns total {total:+.3f} ns")
-        if worst < 0 and not listed(keys, "lonato_rvr:slack"):
+        if worst < 0 and not listed(keys, f"{args.name}:slack"):
             misses.append(f"{check} slack {worst:+.3f} ns at the {corner} corner")
     if rows == 0:
         sys.exit("check_flow_results: no slack rows read")
@@ -49,7 +50,7 @@ def main():
     text = pathlib.Path(args.drc).read_text()
     markers = text.count("violation type")
     print(f"router DRC markers {markers}")
-    if markers and not listed(keys, "lonato_rvr:routing"):
+    if markers and not listed(keys, f"{args.name}:routing"):
         misses.append(f"{markers} router DRC markers")
 
     for miss in misses:

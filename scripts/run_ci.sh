@@ -1,38 +1,60 @@
 #!/bin/bash
-# Runs every CI step, goes on past a failure, and fails if any step failed.
+# Runs every CI step, goes on past a failure, and fails if any step failed. Steps in one group run side by side.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
 
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
     local start=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
+        echo "passed $((SECONDS - start))" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        echo "=== $name FAILED in $((SECONDS - start)) s; last lines:"
+        echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
     fi
-    tail -n 15 "build/ci/$name.log"
 }
 
-step model python3 -m pytest -q tests/test_model.py
-step eco_model make eco-model-tests
-step eco_formal make eco-formal
-step function signoff run signoff/lonato_rvr.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-step route make route THREADS=8
-step flow_results python3 scripts/check_flow_results.py --slack build/flow/12_detail_route_slack.txt --drc build/flow/12_detail_route_drc.rpt
-step floorplan make check
-step reset_crossings make reset-crossings
-step early make signoff-early
-step scan_shift make scan-shift DATABASE=build/flow/final.odb
-step reset_sim make reset-sim
-step mutant_proofs make mutant-proofs
-step equiv_layout make equiv-layout DATABASE=build/flow/final.odb VERIFY_THREADS=8
+report() {
+    for name in "$@"; do
+        read -r verdict seconds < "build/ci/$name.result"
+        echo "=== $name $verdict in $seconds s"
+        tail -n 15 "build/ci/$name.log"
+    done
+}
 
+# release 1.0's layout, the start of ECO 1, beside the ECO's function checks
+step model python3 -m pytest -q tests/test_model.py
+step eco_sources make eco-sources
+report model eco_sources
+step function signoff run signoff/lonato_rvr_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci &
+{
+    step route make route THREADS=8
+    step eco make eco-route THREADS=8
+} &
+{
+    step eco_model make eco-model-tests
+    step eco_formal make eco-formal
+} &
+wait
+report route eco eco_model eco_formal function
+
+# the ECO's routed netlist proved against the patched RTL, beside the other checks
+step equiv_layout make equiv-layout LAYOUT=eco VERIFY_THREADS=8 &
+{
+    step flow_results python3 scripts/check_flow_results.py --name lonato_rvr_eco1 \
+        --slack build/eco/flow/eco_5_detail_route_slack.txt --drc build/eco/flow/eco_5_detail_route_drc.rpt
+    step floorplan make check
+    step reset_crossings make reset-crossings LAYOUT=eco
+    step early make signoff-early
+    step scan_shift make scan-shift LAYOUT=eco
+    step reset_sim make reset-sim LAYOUT=eco
+    step mutant_proofs make mutant-proofs
+} &
+wait
+report flow_results floorplan reset_crossings early scan_shift reset_sim mutant_proofs equiv_layout
+
+passed=$(grep -l '^passed' build/ci/*.result | wc -l)
+failed=$(grep -l '^FAILED' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
