@@ -98,12 +98,11 @@ what = "unread_input"
 names = ["s_axi_wdata*"]
 reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says"
 
-# The ECO leaves every cell of release 1.0's routed layout where it was, and its pins and outline.
+# The ECO leaves every cell of release 1.0's routed layout where it was, and its pins and outline. The filler
+# under the new cells is taken out, and sign-off's comparison leaves filler out, so no exception is listed.
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "filler cells carry no function; those under the ECO's new cells are taken out, and the rest stand where they were"
 
 # the size of the change, as the ECO record predicts it
 [[goal]]
