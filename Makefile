@@ -92,10 +92,6 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/8_detail_place.stamp FORCE
 	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/8_detail_place.def --log $(FLOW_DIR)/image.log \
 	    -- env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/image.tcl
 
-# floorplan and scan targets of the placed layout
-check: $(FLOW_DIR)/8_detail_place.stamp
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --settings flow/settings.tcl \
-	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
 
 # ECO 1 (revision 2), made on a copy of the release's routed layout. The patches in eco/ are applied to
 # copies of rtl/, tb/ and model/ under build/eco/src; the patched RTL is synthesized once whole, as the
@@ -176,7 +172,13 @@ $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/eco_5_detail_route.stamp FORCE
 	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(ECO_FLOW)/final.def --log $(ECO_FLOW)/gds.log \
 	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds
 
-.PHONY: eco eco-route
+# picture of the ECO's part of the layout with the new cells marked
+eco-picture: $(ECO_FLOW)/eco_5_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=runs/eco1-cells.png \
+	    ADDED="$(ECO_FLOW)/eco_1_added.txt $(ECO_FLOW)/eco_3_added.txt $(ECO_FLOW)/eco_4_added.txt" \
+	    $(OPENROAD) -gui -no_init flow/eco_image.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
+
+.PHONY: eco eco-route eco-picture
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
@@ -207,6 +209,12 @@ $(error LAYOUT must be release or eco, not $(LAYOUT))
 endif
 
 include tools/verify.mk
+
+# floorplan and scan targets: of release 1.0's placed layout, or of the ECO's routed one
+CHECKED_DEF := $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.def,$(ECO_FLOW)/final.def)
+check: $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.stamp,$(ROUTED))
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECKED_DEF) --settings flow/settings.tcl \
+	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
 
 # measurements of the routed layout, with its extracted parasitics of each corner
 FINAL := DATABASE=$(LAYOUT_DIR)/final.odb
@@ -404,7 +412,7 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 # Every level from the checkout to GDS, release 1.0's layout and ECO 1's, the whole sign-off run of each and the
 # project's own measurements of each. Each step runs even if one before it failed, and the target fails if any
 # did. SIGNOFF_OPTIONS=--release runs the release bars.
-SIGNOFF_STEPS := feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
+SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
 	reset-crossings tightenings views equiv
 RELEASE_ONLY_STEPS := stage-table congestion-map
 signoff: final gds place eco

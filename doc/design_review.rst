@@ -184,3 +184,82 @@ Second review
      - Rule removed; framing starts at the first beat after reset and the
        length check drops a partial gate.
      - runs ``length`` and ``reset_core``
+
+Review of ECO 1
+---------------
+
+ECO 1 (revision 2, the censored-gate count) changes the architecture, so
+its plan had the same review before work began. Rows E1 to E6 are its
+findings. The runs named here are those of the ECO's sign-off configuration
+and of ``make ci`` and ``make signoff`` on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Widening the core read select (``core_dropped``, a ``clk_axi``
+       register) to a source field adds a ``clk_axi`` flip-flop, which the
+       layout step would put on a ``clk`` leaf and chain. Equivalence then
+       fails on its clock, or the floorplan check finds a register on
+       another clock's chain.
+     - serious
+     - No new ``clk_axi`` flip-flop. 0x020 decodes to the target of the
+       core's counters that 0x00C has, and the core side takes
+       ``CENSORED_GATES`` when bit 3 of the index that already crosses is
+       set (8 for 0x020, 3 for 0x00C).
+     - equivalence of the ECO's routed netlist with the patched RTL (CI
+       ``equiv_layout``, sign-off ``equiv`` and ``rtl``); ``make check
+       LAYOUT=eco`` (no register on another clock's chain)
+   * - E2
+     - One new clock leaf cannot take about 17 new flip-flops at fanout 8,
+       and the release's leaves average 7 sinks, so few spare pins exist.
+       The ``scan_en`` and core-reset trees gain the same loads.
+     - minor
+     - The 17 flip-flops form groups of at most 8, and each group gets a new
+       clock leaf, core-reset buffer and scan-enable buffer beside the
+       nearest buffer of that tree whose input net has room, fed from that
+       net. Repair of the new nets follows at global route.
+     - sign-off ``electrical`` on the ECO's layout; ``make insertion`` and
+       ``make clock-slew`` with ``LAYOUT=eco``
+   * - E3
+     - CI at 29 min 13 s plus the ECO's function checks, stages and a second
+       16-minute routed proof goes to about 45 min.
+     - minor
+     - CI runs the function checks and the routed proof on the ECO only, and
+       runs independent steps side by side; the release's proofs go to
+       ``make signoff``.
+     - CI's time on a clean checkout with an empty ``HOME`` (README)
+   * - E4
+     - The start database has filler in every free site, so removing filler
+       for new cells breaks ``[frozen]`` placement ("no start cell
+       removed").
+     - minor
+     - The plan listed the filler under ``except``. Sign-off's comparison
+       leaves filler out (0 cells removed with 254 fillers displaced) and
+       refuses an exception that matches no change, so none is listed. The
+       fill stage puts every other filler back under its own name.
+     - sign-off ``frozen`` on the ECO's layout
+   * - E5
+     - The locked bench checks ``ID`` = 0x52565201 and expects SLVERR at
+       0x020, so a bench patch that only adds tests fails on revision 2.
+       ``ID_VALUE`` was missing from the RTL changes. (Every run fails, not
+       only ``registers``, since each reads ``ID`` after power-on.)
+     - minor
+     - ``ID_VALUE`` is in the RTL patch, and the bench patch changes both
+       checks.
+     - every bench run of the ECO configuration; run ``registers`` (0x020
+       read and refused writes)
+   * - E6
+     - Saturation needs 65,535 censored gates (over 2 million cycles), past
+       the bench's 200,000-cycle watchdog and sign-off's bench time.
+     - minor
+     - A small formal property set of ``rvr_censored_count`` proves it by
+       k-induction, run in CI.
+     - ``make eco-formal`` (CI ``eco_formal``), which also requires the same
+       properties to fail on a copy that wraps

@@ -308,3 +308,60 @@ the final layout (8463e85, sign-off record ``runs/signoff-8463e85.rst``):
     extracted      slow       0.173    0.100    0.073      0.161   0.012  ok
     extracted      fast       0.047    0.100   -0.053      0.038   0.009  ok
     margin_schedule: pass
+
+ECO 1
+-----
+
+Revision 2 was made as a functional ECO on release 1.0's routed database,
+which the stages above rebuild unchanged. ``make eco`` applies the patches
+in ``eco/`` to copies of the sources, synthesizes the patched RTL once as
+the reference of the equivalence proofs, and runs five stages in
+``build/eco/flow``, each from the database of the one before. No cell of
+the start database moves, which sign-off's ``frozen`` check holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stage
+     - Script
+     - What it does
+   * - netlist
+     - ``eco_netlist.tcl``
+     - Adds the counter's cells from its own synthesis, as scan
+       flip-flops, and the register block's new logic from
+       ``eco/regs_patch.sv``, which takes each changed register's old next
+       state from the net on its D pin. The 8 target registers, 2 bits of
+       ``s_axi_rdata`` and 16 bits of ``core_rdata`` are rewired to it. Nets
+       are found by query: a register by its name in the release's
+       synthesis, an input behind its port buffer.
+   * - place
+     - ``eco_place.tcl``
+     - Takes the filler out (its places are kept in a list), locks every
+       start cell, starts each new cell at the mean of its placed
+       neighbours and legalizes. The router's wires are respected, so a
+       cell may go some way from its start point (113 um at most here).
+   * - clock
+     - ``eco_clock.tcl``
+     - Groups the 17 new flip-flops by at most 8 and gives each group a new
+       clock leaf, core-reset buffer and scan-enable buffer beside the
+       nearest buffer of that tree whose input net has room. The new
+       flip-flops go into the nearest ``clk`` chain, in nearest-neighbour
+       order.
+   * - global route
+     - ``eco_global_route.tcl``
+     - Routes the touched nets incrementally and repairs design rules,
+       setup and hold with every start cell and untouched net under
+       ``dont_touch``.
+   * - detailed route
+     - ``eco_detail_route.tcl``
+     - Routes in detail from the old wires, repairs antennas with the start
+       cells locked, puts back every filler that no new cell covers under
+       its own name, fills the rest, and writes the final database and
+       parasitics.
+
+The sign-off configuration of the ECO, ``signoff/lonato_rvr_eco1.toml``,
+has the block's limits, a ``[frozen]`` table against release 1.0's routed
+DEF, and goals on the size of the change that ``runs/eco1.rst`` predicted
+before the first sign-off run. The measurements of ``make`` take
+``LAYOUT=eco`` by default and ``LAYOUT=release`` for release 1.0.

@@ -44,7 +44,8 @@ step equiv_layout make equiv-layout LAYOUT=eco VERIFY_THREADS=8 &
 {
     step flow_results python3 scripts/check_flow_results.py --name lonato_rvr_eco1 \
         --slack build/eco/flow/eco_5_detail_route_slack.txt --drc build/eco/flow/eco_5_detail_route_drc.rpt
-    step floorplan make check
+    step floorplan make check LAYOUT=release
+    step floorplan_eco make check LAYOUT=eco
     step reset_crossings make reset-crossings LAYOUT=eco
     step early make signoff-early
     step scan_shift make scan-shift LAYOUT=eco
@@ -52,9 +53,9 @@ step equiv_layout make equiv-layout LAYOUT=eco VERIFY_THREADS=8 &
     step mutant_proofs make mutant-proofs
 } &
 wait
-report flow_results floorplan reset_crossings early scan_shift reset_sim mutant_proofs equiv_layout
+report flow_results floorplan floorplan_eco reset_crossings early scan_shift reset_sim mutant_proofs equiv_layout
 
 passed=$(grep -l '^passed' build/ci/*.result | wc -l)
 failed=$(grep -l '^FAILED' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
