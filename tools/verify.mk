@@ -1,5 +1,5 @@
 # Netlist checks: scan shift, four-state reset simulation and equivalence with the RTL, of the layout that
-# LAYOUT names (the Makefile sets LAYOUT_DIR, ROUTED, LAYOUT_SYNTH, LAYOUT_RTL and VERIFY_DIR from it)
+# LAYOUT names (the Makefile sets LAYOUT_DIR, ROUTED, LAYOUT_SYNTH, LAYOUT_RTL, LAYOUT_ID and VERIFY_DIR from it)
 
 VERIFY_THREADS ?= 4
 EQUIV_BUDGET_S ?= 5400
@@ -20,13 +20,13 @@ scan-shift: $(ROUTED)
 # no unknown control output after both resets, in the RTL and in the routed netlist
 reset-sim: $(ROUTED)
 	@mkdir -p $(VERIFY_DIR)
-	RTL_LIST=$(LAYOUT_RTL) SIMULATE=$(SIMULATE) scripts/reset_sim
+	RTL_LIST=$(LAYOUT_RTL) EXPECTED_ID=$(LAYOUT_ID) SIMULATE=$(SIMULATE) scripts/reset_sim
 	DATABASE=$(layout_database) NETLIST=$(VERIFY_DIR)/reset_netlist.v $(PNR_RUN) scripts/write_netlist.tcl \
 	    > $(VERIFY_DIR)/reset_netlist.log 2>&1
-	RTL_LIST=$(LAYOUT_RTL) SIMULATE=$(SIMULATE) scripts/reset_sim $(VERIFY_DIR)/reset_netlist.v
+	RTL_LIST=$(LAYOUT_RTL) EXPECTED_ID=$(LAYOUT_ID) SIMULATE=$(SIMULATE) scripts/reset_sim $(VERIFY_DIR)/reset_netlist.v
 
 reset-sim-netlist: $(LAYOUT_SYNTH)/synth.stamp
-	RTL_LIST=$(LAYOUT_RTL) SIMULATE=$(SIMULATE) scripts/reset_sim $(LAYOUT_SYNTH)/lonato_rvr.v
+	RTL_LIST=$(LAYOUT_RTL) EXPECTED_ID=$(LAYOUT_ID) SIMULATE=$(SIMULATE) scripts/reset_sim $(LAYOUT_SYNTH)/lonato_rvr.v
 
 # equivalence of the synthesized and the layout netlist with the RTL
 define equiv_synth
