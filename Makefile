@@ -193,6 +193,7 @@ SIGNOFF_CONFIG := signoff/lonato_rvr.toml
 SIGNOFF_OUT := build/signoff
 LAYOUT_SYNTH := $(FLOW_DIR)/synth
 LAYOUT_RTL := rtl/files.f
+LAYOUT_ID := 52565201
 VERIFY_DIR := build/verify
 else ifeq ($(LAYOUT),eco)
 LAYOUT_DIR := $(ECO_FLOW)
@@ -203,6 +204,7 @@ SIGNOFF_CONFIG := signoff/lonato_rvr_eco1.toml
 SIGNOFF_OUT := build/signoff_eco1
 LAYOUT_SYNTH := $(ECO_DIR)/synth
 LAYOUT_RTL := $(ECO_SRC)/files.f
+LAYOUT_ID := 52565202
 VERIFY_DIR := $(ECO_DIR)/verify
 else
 $(error LAYOUT must be release or eco, not $(LAYOUT))

@@ -16,7 +16,11 @@ dict for {plain scan} $kit(scan_twins) {
 
 # Cells of one synthesized module, as new instances. Port bits given in connections take those nets (NULL
 # leaves the pins open for a later stage); the other ports and every inner net become new nets under the
-# prefix. Flip-flops go in as their scan twins.
+# prefix. Flip-flops go in as their scan twins. Brackets are escaped, as in the release's names, so that a
+# name such as u_censored.count[3] stays one net and is not read as a bit of a bus.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
 proc instantiate {data_file prefix connections} {
     global block db twins added
     source $data_file
@@ -25,7 +29,7 @@ proc instantiate {data_file prefix connections} {
         if {[dict exists $connections $port]} {
             dict set nets $port [dict get $connections $port]
         } else {
-            dict set nets $port [odb::dbNet_create $block $prefix$port]
+            dict set nets $port [odb::dbNet_create $block [escaped $prefix$port]]
         }
     }
     foreach cell $cells {
@@ -37,14 +41,14 @@ proc instantiate {data_file prefix connections} {
         if {$master_object eq "NULL"} {
             error "eco_netlist: no cell $master"
         }
-        set inst [odb::dbInst_create $block $master_object $prefix$name]
+        set inst [odb::dbInst_create $block $master_object [escaped $prefix$name]]
         if {$inst eq "NULL"} {
             error "eco_netlist: instance $prefix$name exists already"
         }
-        lappend added $prefix$name
+        lappend added [$inst getName]
         foreach {pin net_name} $pins {
             if {![dict exists $nets $net_name]} {
-                dict set nets $net_name [odb::dbNet_create $block $prefix$net_name]
+                dict set nets $net_name [odb::dbNet_create $block [escaped $prefix$net_name]]
             }
             set net [dict get $nets $net_name]
             if {$net ne "NULL"} {

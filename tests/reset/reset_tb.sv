@@ -12,7 +12,11 @@ module reset_tb;
   localparam int TABLE_WORDS = 2048;
   localparam int BEAT_WORDS = 16384;
   localparam int REPORTED_ERRORS = 8;
-  localparam logic [31:0] ID_VALUE = 32'h52565201;
+  // revision 1 unless the file list defines the revision's ID
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'h52565201
+`endif
+  localparam logic [31:0] ID_VALUE = `EXPECTED_ID;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
