@@ -175,10 +175,19 @@ $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/eco_5_detail_route.stamp FORCE
 # picture of the ECO's part of the layout with the new cells marked
 eco-picture: $(ECO_FLOW)/eco_5_detail_route.stamp
 	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=runs/eco1-cells.png \
-	    ADDED="$(ECO_FLOW)/eco_1_added.txt $(ECO_FLOW)/eco_3_added.txt $(ECO_FLOW)/eco_4_added.txt" \
-	    $(OPENROAD) -gui -no_init flow/eco_image.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
+	    ADDED="$(ECO_ADDED)" $(OPENROAD) -gui -no_init flow/eco_image.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
 
-.PHONY: eco eco-route eco-picture
+# worst paths through the new cells, in both modes at the slow and the fast corner
+ECO_ADDED = $(ECO_FLOW)/eco_1_added.txt $(ECO_FLOW)/eco_3_added.txt $(ECO_FLOW)/eco_4_added.txt
+eco-paths: $(ECO_FLOW)/eco_5_detail_route.stamp
+	@for mode in func shift; do for corner in slow fast; do \
+	    log=$(ECO_FLOW)/eco_paths_$${mode}_$$corner.log; \
+	    DATABASE=$(ECO_FLOW)/final.odb SPEF=$(ECO_FLOW)/final_$$corner.spef CORNER=$$corner MODE=$$mode \
+	        ADDED="$(ECO_ADDED)" $(PNR_RUN) scripts/eco_paths.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep '^eco_paths\|^group\|^counter\|^register_logic\|^buffers' $$log; \
+	done; done
+
+.PHONY: eco eco-route eco-picture eco-paths
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
