@@ -187,7 +187,12 @@ eco-paths: $(ECO_FLOW)/eco_5_detail_route.stamp
 	    grep '^eco_paths\|^group\|^counter\|^register_logic\|^buffers' $$log; \
 	done; done
 
-.PHONY: eco eco-route eco-picture eco-paths
+# pins of release 1.0's cells that the ECO moved to another net
+eco-rewired: $(ECO_FLOW)/eco_5_detail_route.stamp
+	$(PYTHON) scripts/eco_rewired.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def > $(ECO_FLOW)/eco_rewired.txt
+	tail -1 $(ECO_FLOW)/eco_rewired.txt
+
+.PHONY: eco eco-route eco-picture eco-paths eco-rewired
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
@@ -296,7 +301,7 @@ endef
 
 # $(call writes,log,variables): one view in a session of its own
 define writes
-	@env VIEWS_DIR=$(VIEWS) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
+	@env VIEWS_DIR=$(VIEWS) FLOW_DIR=$(LAYOUT_DIR) $(2) $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
 endef
 
 views: $(ROUTED) $(LAYOUT_GDS)
