@@ -50,7 +50,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Layers/Metal2" visible true
-save_image -area $area -resolution 1.0 $::env(PICTURE)
+save_image -area $area -resolution 1.5 $::env(PICTURE)
 
 # Highlights need the GUI, so the script runs in it and ends the session itself.
 exit

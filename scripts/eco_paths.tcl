@@ -31,7 +31,9 @@ set check [expr {$corner eq "fast" ? "min" : "max"}]
 puts [format "%-15s %-5s %8s  %s" group check slack "startpoint -> endpoint"]
 dict for {group cells} $groups {
     set pins [get_pins -of_objects $cells -filter "direction == output"]
-    set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 3 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 3 -endpoint_path_count 1 \
+        -sort_by_slack]
+    set paths [lrange [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 2]
     if {![llength $paths]} {
         puts [format "%-15s %-5s %8s  %s" $group $check - "no timed path"]
         continue
