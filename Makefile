@@ -426,19 +426,26 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
 
 # Every level from the checkout to GDS, release 1.0's layout and ECO 1's, the whole sign-off run of each and the
-# project's own measurements of each. Each step runs even if one before it failed, and the target fails if any
-# did. SIGNOFF_OPTIONS=--release runs the release bars.
+# project's own measurements of each. The ECO's sign-off run goes on beside release 1.0's measurements, one whole
+# sign-off run at a time. Each step runs even if one before it failed, and the target fails if any did.
+# SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
 	reset-crossings tightenings views equiv
 RELEASE_ONLY_STEPS := stage-table congestion-map
 signoff: final gds place eco
 	@status=0; \
 	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
+	rm -f build/signoff_eco1.status; \
+	{ signoff run signoff/lonato_rvr_eco1.toml $(SIGNOFF_OPTIONS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
+	    echo $$? > build/signoff_eco1.status; } & \
+	eco_run=$$!; \
 	for step in $(SIGNOFF_STEPS) $(RELEASE_ONLY_STEPS); do \
 	    echo "=== release 1.0: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=release \
 	        || { status=1; echo "=== release 1.0: $$step FAILED"; }; \
 	done; \
-	signoff run signoff/lonato_rvr_eco1.toml $(SIGNOFF_OPTIONS) --out build/signoff_eco1 || status=1; \
+	wait $$eco_run; \
+	echo "=== ECO 1: sign-off"; cat build/signoff_eco1.log; \
+	[ "$$(cat build/signoff_eco1.status)" = 0 ] || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== ECO 1: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=eco || { status=1; echo "=== ECO 1: $$step FAILED"; }; \
 	done; exit $$status

@@ -186,10 +186,25 @@ On the final layout (8463e85) the 1,000 worst setup paths of the global
 route, timed again on the OpenRCX extraction, differ in data-path delay by
 4.97% at most and 0.49% on average (95th percentile 1.36%), against a
 target of 5%. The committed values therefore hold, and the flow was not
-rebuilt with new ones. The worst paths run from the sequencer into the
-register block's read data, whose long wires the estimate reads faster
-than the extraction. The margin to the target is small, so this is the
-first place to look after a change of the placement.
+rebuilt with new ones. The worst path runs from the reorder store's weak
+pointer to the enable of its flags clock gate, which the estimate reads
+slower than the extraction (4.632 against 4.413 ns). The margin to the
+target is small, so this is the first place to look after a change of the
+placement.
+
+On the ECO's final database (release 1.1) the same check reads 5.60% at
+most and 0.44% on average, so the target is missed by one path. It is the
+same path, which the ECO did not touch: its extracted delay is unchanged,
+but its estimate is 4.660 ns. That figure is not the ECO's doing. A new
+session on release 1.0's own global-route database reads the same 4.660
+ns, where release 1.0's global-route stage had read 4.632 ns in its own
+session, so the 4.97% above held only in that session. Two nets carry the
+difference, the outputs of ``remap108061`` (a NAND4 driving a long net) and
+``rebuffer71106``, whose estimates are 88 and 54 ps slower than their
+extraction. Values refitted on the ECO's database read 5.45%, and a new
+global route of the whole database reads 5.60% again, so per-layer values
+alone do not bring this path inside 5%. The item is listed in
+``signoff/pending``.
 
 The kit's extraction rules are nominal only. Sign-off times the slow
 corner with their capacitance scaled by 1.12 and the fast corner by 0.88,

@@ -77,11 +77,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the routed
-layout in the flow's build folder, rebuilding the layout first where its
-inputs changed, and then checks each of them. The figures in these notes
-come from the views of the layout of commit 8463e85. Release 1.0 (commit
-eb0b469) builds the same routed DEF, byte for byte, and its release run
-(``runs/release-1.0.rst``) wrote and checked the same views.
+layout of release 1.1 (ECO 1, revision 2), rebuilding the layout first
+where its inputs changed, and then checks each of them. The port figures
+below come from those views. Release 1.0's views (revision 1) are written
+into ``build/release_views`` by ``make views LAYOUT=release``, or from a
+checkout of eb0b469, and are checked the same way; its figures in these
+notes are those of the layout of commit 8463e85, which eb0b469 builds
+byte for byte. Both releases have the same pins, outline and abstract.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +209,11 @@ their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
 The chip should time its reset wires with these figures instead of the
 model arcs.
 
-The port figures of the flat layout at zero port delay and without clock
-uncertainty are given below in ns. For each group the setup and hold are
+The port figures of the flat layout of release 1.1 at zero port delay and
+without clock uncertainty are given below in ns. Against release 1.0 the
+ECO moved a few of them by up to 49 ps: the counter reads ``mom_valid``,
+``mom_ready`` and bit 107 of the moment beat, and the register block's new
+logic reads the address inputs. For each group the setup and hold are
 the largest over its inputs, the late clock-to-output the largest over its
 outputs and the early one the smallest.
 
@@ -228,14 +233,14 @@ outputs and the early one the smallest.
      - 0.034 / 0.429
    * - ``mom_ready``
      - setup / hold
-     - 1.135 / 0.896
-     - 0.656 / 0.602
-     - 0.388 / 0.427
+     - 1.150 / 0.943
+     - 0.665 / 0.620
+     - 0.393 / 0.436
    * - ``s_axi_`` inputs
      - setup / hold
-     - 2.913 / 1.148
-     - 1.713 / 0.730
-     - 1.047 / 0.492
+     - 2.939 / 1.154
+     - 1.727 / 0.734
+     - 1.056 / 0.494
    * - ``smp_ready``
      - clock-to-output, late / early
      - 3.251 / 2.917
@@ -243,14 +248,14 @@ outputs and the early one the smallest.
      - 1.331 / 1.198
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.381 / 1.954
-     - 1.517 / 1.250
-     - 1.022 / 0.850
+     - 2.430 / 1.954
+     - 1.545 / 1.251
+     - 1.039 / 0.850
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.294 / 2.098
-     - 2.008 / 1.313
-     - 1.291 / 0.880
+     - 3.297 / 2.098
+     - 2.010 / 1.314
+     - 1.292 / 0.880
 
 Checks
 ~~~~~~
