@@ -153,3 +153,15 @@ routed layout.
      - 67.4%, 2,953,667 um2 of cells
      - SIGNOFF PASS, 30 checks, nothing open; own measurements pass;
        release 1.0
+   * - ``eco1.rst``
+     - cf4abe7 (ECO 1 on the DEF of eb0b469)
+     - ``make eco``, whole sign-off with ``--record``
+     - +0.298
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 67.4%, 2,955,940 um2 of cells
+     - SIGNOFF PASS, 30 checks; no start cell moved, 135 cells added,
+       247 nets rerouted; own measurements pass but the RC correlation
+       (5.60%, open)
