@@ -81,11 +81,6 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
 	    -- env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png \
 	    $(OPENROAD) -exit -no_init flow/image.tcl
 
-# the README's picture of the routed layout, at 4 um a pixel
-picture: $(FLOW_DIR)/12_detail_route.stamp
-	env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
-	    $(OPENROAD) -exit -no_init flow/image.tcl > $(FLOW_DIR)/picture.log 2>&1
-
 # picture of the placed layout
 image: $(FLOW_DIR)/place.stamp
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/8_detail_place.stamp FORCE
@@ -176,6 +171,11 @@ $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/eco_5_detail_route.stamp FORCE
 eco-picture: $(ECO_FLOW)/eco_5_detail_route.stamp
 	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=runs/eco1-cells.png \
 	    ADDED="$(ECO_ADDED)" $(OPENROAD) -gui -no_init flow/eco_image.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
+
+# the README's picture of the routed layout of release 1.1 (the ECO's), at 4 um a pixel
+picture: $(ECO_FLOW)/eco_5_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
+	    $(OPENROAD) -exit -no_init flow/image.tcl > $(ECO_FLOW)/picture.log 2>&1
 
 # worst paths through the new cells, in both modes at the slow and the fast corner
 ECO_ADDED = $(ECO_FLOW)/eco_1_added.txt $(ECO_FLOW)/eco_3_added.txt $(ECO_FLOW)/eco_4_added.txt

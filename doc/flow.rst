@@ -380,3 +380,11 @@ has the block's limits, a ``[frozen]`` table against release 1.0's routed
 DEF, and goals on the size of the change that ``runs/eco1.rst`` predicted
 before the first sign-off run. The measurements of ``make`` take
 ``LAYOUT=eco`` by default and ``LAYOUT=release`` for release 1.0.
+
+On release 1.1's database the margin schedule is read with the ECO's
+global route and extraction in place of the release's, since the ECO
+redid only those stages, and with release 1.0's placement and clock tree.
+``make margins`` passes against the ECO's extraction and its sign-off
+run. Its global route reads setup 0.201 ns more optimistic than sign-off,
+inside the 0.35 ns margin, and hold at the fast corner 0.060 ns more
+optimistic, inside the 0.1 ns margin.

@@ -51,7 +51,9 @@ On the layout of 8463e85 sign-off measured 117.7 mW on the sustained
 workload at the typical corner (85.3 mW internal, 32.3 mW switching and
 0.04 mW leakage). The activity comes from a simulation without cell
 delays, so glitch power is not in the figure. The static drop with those
-feed points was 0.091% on VDD and 0.102% on VSS (1.1 and 1.2 mV).
+feed points was 0.091% on VDD and 0.102% on VSS (1.1 and 1.2 mV). On
+release 1.1's layout the ECO's sign-off run measured 117.8 mW and the same
+0.102% on the worse rail.
 
 The block draws nothing on TopMetal2, and ``make tm2-spacing`` confirms
 that its GDS holds no TopMetal2 shape that could break TM2.bR.

@@ -165,3 +165,14 @@ routed layout.
      - SIGNOFF PASS, 30 checks; no start cell moved, 135 cells added,
        247 nets rerouted; own measurements pass but the RC correlation
        (5.60%, open)
+   * - ``release-1.1.rst``
+     - 77d0c0a (DEFs of eb0b469 and of the ECO)
+     - clean checkout, ``make signoff``, release run of both layouts
+     - +0.298
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 67.4%, 2,955,940 um2 of cells (ECO)
+     - SIGNOFF PASS of both, 30 and 31 checks, nothing open; own
+       measurements pass but the ECO's RC correlation (open); release 1.1
