@@ -57,7 +57,7 @@ $(eval $(call stage,8_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report
 $(eval $(call stage,9_ties,$(FLOW_DIR)/8_detail_place.stamp,ties,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/9_ties.odb))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb \
-	--in tools/route_overflow.tcl --in signoff/pending))
+	--in tools/route_overflow.tcl --in tools/route_estimate.tcl --in signoff/pending))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb \
 	--in scripts/scale_spef.py))
 
@@ -158,7 +158,7 @@ $(eval $(call eco_stage,eco_3_clock,$(ECO_FLOW)/eco_2_place.stamp,eco_clock,$(CO
 	--in $(ECO_FLOW)/eco_1_added.txt --in $(FLOW_DIR)/synth/registers.tsv --in $(FLOW_DIR)/synth/synchronizers.txt))
 $(eval $(call eco_stage,eco_4_global_route,$(ECO_FLOW)/eco_3_clock.stamp,eco_global_route,$(CONSTRAINTS) \
 	--in $(ECO_FLOW)/eco_3_clock.odb --in $(ECO_FLOW)/eco_1_added.txt --in $(ECO_FLOW)/eco_3_added.txt \
-	--in $(ECO_FLOW)/eco_1_touched.txt --in $(ECO_FLOW)/eco_3_touched.txt --in tools/route_overflow.tcl))
+	--in $(ECO_FLOW)/eco_1_touched.txt --in $(ECO_FLOW)/eco_3_touched.txt --in tools/route_overflow.tcl --in tools/route_estimate.tcl))
 $(eval $(call eco_stage,eco_5_detail_route,$(ECO_FLOW)/eco_4_global_route.stamp,eco_detail_route,$(CONSTRAINTS) \
 	--in $(ECO_FLOW)/eco_4_global_route.odb --in $(ECO_FLOW)/eco_4_added.txt --in $(ECO_FLOW)/eco_fillers.txt \
 	--in scripts/scale_spef.py))

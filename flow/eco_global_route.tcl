@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/eco_common.tcl
 source tools/route_overflow.tcl
+source tools/route_estimate.tcl
 load_stage_corners eco_3_clock
 set ::clock_tree_built 1
 read_constraints
@@ -51,7 +52,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_global_route
+# As in the release's global route, no cell is sized down (see flow/global_route.tcl).
+repair_timing -setup -setup_margin $setup_margin_global_route -skip_size_down
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(dont_use)
@@ -93,6 +95,7 @@ write_nets $flow_dir/eco_4_touched.txt $repaired_nets
 
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+fresh_route_estimate
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_slack_report eco_4_global_route "global route"

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source tools/route_overflow.tcl
+source tools/route_estimate.tcl
 load_stage_corners 10_cts
 set ::clock_tree_built 1
 read_constraints
@@ -22,7 +23,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_global_route
+# No cell is sized down here. On release 1.0 this repair sized 7,966 cells down for area on paths that met, such as
+# two buf_2 on 180 and 370 um of wire to buf_1. A weak driver on a long wire turns the estimate's error in
+# capacitance into the most delay, and the worst of the 1,000 worst paths was read 5.60% slower than extracted.
+repair_timing -setup -setup_margin $setup_margin_global_route -skip_size_down
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(dont_use)
@@ -47,6 +51,8 @@ if {$overflow > 0} {
     puts "global_route: overflow left open by signoff/pending: $open_row"
 }
 
+# The stage's figures come from an estimate worked out anew from the final routes, as a new session's would be.
+fresh_route_estimate
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_slack_report 11_global_route "global route"

@@ -5,7 +5,10 @@ Resistance is fitted per layer against the routed wire lengths. Capacitance is f
 the global-route estimate itself counts on each layer (one estimate per layer with a unit value there), by
 least squares of each signal net's relative error, so that the estimate of a net's wire capacitance matches its
 extraction. The check then compares the data path delays of the 1,000 worst global-route setup paths, estimated
-with the committed values, with the same paths on OpenRCX parasitics.
+with the committed values in a session of its own on the saved global-route database, with the same paths on
+OpenRCX parasitics. The global-route stage's own list must agree with that session within 1 ps a path. The 20
+worst correlated paths are then written stage by stage, with each net's estimated and extracted R and C, its
+lengths by layer in the global and the detailed route, its vias and its driver (rc/worst_paths.txt).
 """
 
 import argparse
@@ -20,6 +23,11 @@ import numpy
 
 LIMIT_PCT = 5.0
 PATHS = 1000
+# the stage's list and a new session's on the same database, per path (ns)
+SESSION_LIMIT_NS = 0.001
+# paths written stage by stage, and of these the ones written net by net in full
+TABLE_PATHS = 20
+FULL_PATHS = 3
 SHORTEST_NET_UM = 20.0
 # nets below this extracted capacitance (fF) count as this much in the relative fit
 SMALLEST_NET_FF = 0.1
@@ -45,8 +53,8 @@ def flow_values(path):
     return values
 
 
-def spef_nets(path):
-    """Total capacitance (fF) and summed resistance (ohm) of each net."""
+def spef_nets(path, wanted=None):
+    """Total capacitance (fF) and summed resistance (ohm) of each net, or of the wanted ones."""
     names, nets = {}, {}
     section, net = None, None
     c_scale = 1e3
@@ -60,8 +68,11 @@ def spef_nets(path):
             elif line.startswith("*D_NET"):
                 words = line.split()
                 net = names.get(words[1], words[1]).replace("\\", "")
-                nets[net] = [float(words[2]) * c_scale, 0.0]
                 section = None
+                if wanted is not None and net not in wanted:
+                    net = None
+                    continue
+                nets[net] = [float(words[2]) * c_scale, 0.0]
             elif line.startswith("*RES"):
                 section = "res"
             elif line.startswith(("*END", "*CAP", "*CONN", "*PORTS", "*POWER_NETS", "*GROUND_NETS")):
@@ -69,20 +80,20 @@ def spef_nets(path):
             elif section == "names" and line.startswith("*") and len(line.split()) == 2:
                 key, name = line.split()
                 names[key] = name
-            elif section == "res" and line.strip():
+            elif section == "res" and net is not None and line.strip():
                 nets[net][1] += float(line.split()[3])
     return nets
 
 
-def wire_lengths(path):
-    """Length by layer (um) and via count of each routed net."""
+def wire_lengths(path, tool="drt:"):
+    """Length by layer (um) and via count of each net, of the detailed routes (drt:) or the global routes (grt:)."""
     lines = Path(path).read_text().splitlines()
     header = lines[0].split()
     layers = [name[:-3] for name in header if name.endswith("_wl") and name != "total_wl"]
     nets = {}
     for line in lines[1:]:
         words = line.split()
-        if len(words) != len(header) or words[0] != "drt:":
+        if len(words) != len(header) or words[0] != tool:
             continue
         record = dict(zip(header, words))
         nets[record["net"].replace("\\", "")] = (
@@ -112,6 +123,129 @@ def read_paths(path):
     return paths
 
 
+def session_check(stage, new):
+    """The global-route stage's own list of worst paths against a new session's on the stage's saved database."""
+    stage_delay = {(start, end): delay for start, end, slack, delay in stage}
+    new_delay = {(start, end): delay for start, end, slack, delay in new}
+    common = [key for key in stage_delay if key in new_delay]
+    if not common:
+        sys.exit("rc_correlation: FAIL the stage's list and a new session's have no path in common")
+    largest = max(abs(stage_delay[key] - new_delay[key]) for key in common)
+    worst_stage = min(stage, key=lambda path: path[2])
+    worst_new = min(new, key=lambda path: path[2])
+    print(f"rc_correlation: the global-route stage's estimate against a new session's: {len(common)} of "
+          f"{len(stage)} paths in common, largest difference {1000.0 * largest:.1f} ps; worst path "
+          f"{worst_stage[3]:.4f} ns in the stage and {new_delay.get(worst_stage[:2], float('nan')):.4f} ns in the "
+          f"new session")
+    if len(common) != len(stage) or len(new) != len(stage) or worst_stage[:2] != worst_new[:2] \
+            or largest > SESSION_LIMIT_NS:
+        return (f"the stage's estimate and a new session's differ by more than {1000.0 * SESSION_LIMIT_NS:.0f} ps "
+                "a path, or in their paths")
+    return None
+
+
+def read_stages(path):
+    """Points of each pair's path: (pin, direction, cell, net, arrival)."""
+    paths = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if line.startswith("#") or not words:
+            continue
+        if len(words) != 6:
+            sys.exit(f"rc_correlation: FAIL unread line in {path}: {line}")
+        paths.setdefault(int(words[0]), []).append((words[1], words[2], words[3], words[4], float(words[5])))
+    return paths
+
+
+def stages(points):
+    """Each driving pin's stage: cell delay and wire delay, from the cell's input point to the next point."""
+    result = {}
+    for index, (pin, direction, cell, net, arrival) in enumerate(points):
+        if index == 0 or direction != "output":
+            continue
+        following = points[index + 1][4] if index + 1 < len(points) else arrival
+        key = (points[index - 1][0], pin, points[index + 1][0] if index + 1 < len(points) else "")
+        result[key] = (following - points[index - 1][4], pin, cell, net.replace("\\", ""))
+    return result
+
+
+def short(by_layer):
+    names = {"Metal": "M", "TopMetal": "TM"}
+    words = []
+    for layer, length in by_layer.items():
+        if length >= 0.5:
+            for long_name, short_name in names.items():
+                if layer.startswith(long_name):
+                    layer = short_name + layer[len(long_name):]
+                    break
+            words.append(f"{layer} {length:.0f}")
+    return " ".join(words) or "-"
+
+
+def worst_paths(args, folder, spef, compared):
+    """The worst correlated paths, stage by stage, with each net's estimated and extracted R and C, lengths and driver."""
+    table = sorted(compared, key=lambda row: -abs(row[0]))[:TABLE_PATHS]
+    pairs = folder / "worst_pairs.txt"
+    pairs.write_text("".join(f"{start} {end}\n" for error, start, end, estimate, extracted in table))
+    estimate_spef = folder / "worst_estimate.spef"
+    run(shlex.split(args.pnr) + ["scripts/rc_path_stages.tcl"],
+        {"FLOW_DIR": str(args.flow), "DATABASE": str(args.flow / f"{args.global_route}.odb"), "PAIRS": str(pairs),
+         "OUT": str(folder / "worst_stages_estimate.txt"), "NETS": str(folder / "worst_nets_global.txt"),
+         "ESTIMATE_SPEF": str(estimate_spef)}, folder / "worst_stages_estimate.log")
+    run(shlex.split(args.pnr) + ["scripts/rc_path_stages.tcl"],
+        {"FLOW_DIR": str(args.flow), "DATABASE": str(args.flow / f"{args.database}.odb"), "SPEF": str(spef),
+         "PAIRS": str(pairs), "OUT": str(folder / "worst_stages_extracted.txt")}, folder / "worst_stages_extracted.log")
+    on_estimate = read_stages(folder / "worst_stages_estimate.txt")
+    on_extraction = read_stages(folder / "worst_stages_extracted.txt")
+    if len(on_estimate) != len(table) or len(on_extraction) != len(table):
+        sys.exit("rc_correlation: FAIL the worst paths could not all be traced again")
+    wanted = {point[3].replace("\\", "") for points in on_estimate.values() for point in points}
+    slow_spef = folder / "worst_estimate_slow.spef"
+    if not slow_spef.is_file():
+        sys.exit(f"rc_correlation: FAIL missing {slow_spef}")
+    estimated_rc = spef_nets(slow_spef, wanted)
+    for path in folder.glob("worst_estimate_*.spef"):
+        path.unlink()
+    extracted_rc = spef_nets(spef, wanted)
+    layers, routed = wire_lengths(folder / "wire_length.txt")
+    layers, global_routes = wire_lengths(folder / "worst_nets_global.txt", "grt:")
+
+    lines = [f"# The {len(table)} worst correlated of the {PATHS:,} worst global-route setup paths, stage by stage: "
+             "delay of the driver and its wire (ps) on the estimate and on OpenRCX,",
+             "# the net's capacitance (fF) and summed resistance (ohm) on both, its lengths by layer (um) in the "
+             "global and the detailed route, and its vias in the detailed route.",
+             f"# Paths 1 to {FULL_PATHS} in full, the others by their {FULL_PATHS} stages that differ most. "
+             "Written by scripts/rc_correlation.py."]
+    for index, (error, start, end, estimate, extracted) in enumerate(table):
+        lines.append("")
+        lines.append(f"path {index + 1}: {error:+.2f}%, {estimate:.4f} ns estimated, {extracted:.4f} ns extracted")
+        lines.append(f"  {start} -> {end}")
+        mine = stages(on_estimate[index])
+        theirs = stages(on_extraction[index])
+        rows = []
+        for key, (delay, pin, cell, net) in mine.items():
+            other = theirs.get(key)
+            difference = delay - other[0] if other else float("nan")
+            rows.append((difference, delay, other[0] if other else float("nan"), pin, cell, net))
+        if index >= FULL_PATHS:
+            rows = sorted(rows, key=lambda row: -abs(row[0]) if row[0] == row[0] else 0.0)[:FULL_PATHS]
+        if len(mine) != len(theirs) or any(key not in theirs for key in mine):
+            lines.append("  the estimate and the extraction take different paths through this cone; "
+                         "stages of one only are marked nan")
+        lines.append(f"  {'diff':>6} {'est':>5} {'ext':>5}  {'driver pin':44} {'cell':18} {'C est/ext':>13} "
+                     f"{'R est/ext':>13}  global route / detailed route (um), vias")
+        for difference, delay, other, pin, cell, net in rows:
+            c_est, r_est = estimated_rc.get(net, (float("nan"), float("nan")))
+            c_ext, r_ext = extracted_rc.get(net, (float("nan"), float("nan")))
+            global_route = global_routes.get(net, ({}, 0))[0]
+            detailed, vias = routed.get(net, ({}, 0))
+            lines.append(f"  {1000 * difference:+6.1f} {1000 * delay:5.0f} {1000 * other:5.0f}  {pin:44} {cell:18} "
+                         f"{c_est:6.1f}/{c_ext:6.1f} {r_est:6.0f}/{r_ext:6.0f}  "
+                         f"{short(global_route)} / {short(detailed)}, {vias}")
+    (folder / "worst_paths.txt").write_text("\n".join(lines) + "\n")
+    print(f"rc_correlation: the {len(table)} worst correlated paths stage by stage in {folder / 'worst_paths.txt'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pnr", required=True, help="command that runs a layout script")
@@ -125,18 +259,26 @@ def main():
     folder = args.flow / "rc"
     folder.mkdir(parents=True, exist_ok=True)
     layout = args.flow / f"{args.database}.def"
-    estimated = args.flow / f"{args.global_route}_paths.txt"
-    for path in (layout, estimated, args.kit):
+    global_route = args.flow / f"{args.global_route}.odb"
+    stage_list = args.flow / f"{args.global_route}_paths.txt"
+    for path in (layout, global_route, stage_list, args.kit):
         if not path.is_file():
             sys.exit(f"rc_correlation: FAIL missing {path}")
     kit = dict(re.findall(r"^set kit\(([\w,]+)\)\s+(.*)$", args.kit.read_text(), re.M))
     spef = folder / "openrcx.spef"
+    pnr_env = {"FLOW_DIR": str(args.flow)}
+
+    # the estimate of the worst paths, in a session of its own on the saved global-route database
+    estimated = folder / "estimated_paths.txt"
+    run(shlex.split(args.pnr) + ["scripts/rc_estimated_paths.tcl"],
+        {**pnr_env, "DATABASE": str(global_route), "PATHS": str(estimated)}, folder / "rc_estimated_paths.log")
+    failures = [failure for failure in [session_check(read_paths(stage_list), read_paths(estimated))] if failure]
 
     run(shlex.split(args.openroad) + ["-exit", "-no_init", "scripts/rc_extract.tcl"],
         {"LAYOUT": str(layout), "SPEF": str(spef)}, folder / "rc_extract.log")
     run(shlex.split(args.pnr) + ["scripts/rc_correlation.tcl"],
-        {"DATABASE": str(args.flow / f"{args.database}.odb"), "SPEF": str(spef), "PATHS": str(estimated),
-         "RC_DIR": str(folder), "FLOW_DIR": str(args.flow)}, folder / "rc_correlation.log")
+        {**pnr_env, "DATABASE": str(args.flow / f"{args.database}.odb"), "SPEF": str(spef), "PATHS": str(estimated),
+         "RC_DIR": str(folder)}, folder / "rc_correlation.log")
 
     # resistance per layer: a net's summed resistance against its routed length on each layer
     layers, lengths = wire_lengths(folder / "wire_length.txt")
@@ -204,23 +346,27 @@ def main():
     # path delays: global-route estimate against the same start and end on OpenRCX parasitics
     worst = sorted(read_paths(estimated), key=lambda path: path[2])[:PATHS]
     routed = {(start, end): delay for start, end, slack, delay in read_paths(folder / "extracted_paths.txt")}
-    errors, missing = [], []
+    errors, missing, compared = [], [], []
     for start, end, slack, delay in worst:
         if (start, end) not in routed:
             missing.append(f"{start} -> {end}")
             continue
         errors.append(100.0 * (delay - routed[(start, end)]) / routed[(start, end)])
+        compared.append((errors[-1], start, end, delay, routed[(start, end)]))
     print(f"rc_correlation: {len(errors)} of the {len(worst)} worst global-route setup paths found again after routing")
     if len(worst) < PATHS or missing:
         for line in missing[:5]:
             print(f"rc_correlation: not found after routing: {line}")
         sys.exit(f"rc_correlation: FAIL {PATHS - len(errors)} paths could not be compared")
     spread = numpy.abs(numpy.array(errors))
+    worst_paths(args, folder, spef, compared)
     print(f"rc_correlation: data path delay of global route against extraction, error: max {spread.max():.2f}%, "
           f"mean {spread.mean():.2f}%, 95th percentile {numpy.percentile(spread, 95):.2f}%, "
           f"mean signed {numpy.mean(errors):+.2f}% (positive: the estimate is slower)")
     if spread.max() > LIMIT_PCT:
-        sys.exit(f"rc_correlation: FAIL {int((spread > LIMIT_PCT).sum())} paths are off by more than {LIMIT_PCT}%")
+        failures.append(f"{int((spread > LIMIT_PCT).sum())} paths are off by more than {LIMIT_PCT}%")
+    if failures:
+        sys.exit("\n".join(f"rc_correlation: FAIL {failure}" for failure in failures))
     print("rc_correlation: pass")
 
 
