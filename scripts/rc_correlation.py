@@ -28,6 +28,8 @@ SESSION_LIMIT_NS = 0.001
 # paths written stage by stage, and of these the ones written net by net in full
 TABLE_PATHS = 20
 FULL_PATHS = 3
+# a stage whose driver is of size 1 on this much routed wire or more turns an error in capacitance into the most delay
+LONG_WIRE_UM = 150.0
 SHORTEST_NET_UM = 20.0
 # nets below this extracted capacitance (fF) count as this much in the relative fit
 SMALLEST_NET_FF = 0.1
@@ -246,6 +248,33 @@ def worst_paths(args, folder, spef, compared):
     print(f"rc_correlation: the {len(table)} worst correlated paths stage by stage in {folder / 'worst_paths.txt'}")
 
 
+def weak_drivers(args, folder, compared, lengths):
+    """Stages of the compared paths that drive long wires, and those of them whose driver is of size 1."""
+    pairs = folder / "compared_pairs.txt"
+    pairs.write_text("".join(f"{start} {end}\n" for error, start, end, estimate, extracted in compared))
+    run(shlex.split(args.pnr) + ["scripts/rc_path_stages.tcl"],
+        {"FLOW_DIR": str(args.flow), "DATABASE": str(args.flow / f"{args.global_route}.odb"), "PAIRS": str(pairs),
+         "OUT": str(folder / "compared_stages.txt")}, folder / "compared_stages.log")
+    paths = read_stages(folder / "compared_stages.txt")
+    if len(paths) != len(compared):
+        sys.exit("rc_correlation: FAIL the compared paths could not all be traced again")
+    long_stages, weak_stages, weak_paths, most = 0, 0, 0, 0
+    for points in paths.values():
+        weak = 0
+        for index, (pin, direction, cell, net, arrival) in enumerate(points):
+            if index == 0 or direction != "output":
+                continue
+            if sum(lengths.get(net.replace("\\", ""), ({}, 0))[0].values()) >= LONG_WIRE_UM:
+                long_stages += 1
+                weak += cell.endswith("_1")
+        weak_stages += weak
+        weak_paths += weak > 0
+        most = max(most, weak)
+    print(f"rc_correlation: on the {len(paths)} compared paths, {long_stages} stages drive {LONG_WIRE_UM:.0f} um of "
+          f"routed wire or more, {weak_stages} of them from a cell of size 1, on {weak_paths} paths ({most} at most "
+          "on one path)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pnr", required=True, help="command that runs a layout script")
@@ -360,6 +389,7 @@ def main():
         sys.exit(f"rc_correlation: FAIL {PATHS - len(errors)} paths could not be compared")
     spread = numpy.abs(numpy.array(errors))
     worst_paths(args, folder, spef, compared)
+    weak_drivers(args, folder, compared, lengths)
     print(f"rc_correlation: data path delay of global route against extraction, error: max {spread.max():.2f}%, "
           f"mean {spread.mean():.2f}%, 95th percentile {numpy.percentile(spread, 95):.2f}%, "
           f"mean signed {numpy.mean(errors):+.2f}% (positive: the estimate is slower)")
