@@ -75,7 +75,10 @@ Stages
    * - 11 global route
      - ``global_route.tcl``
      - Global routes with the layer adjustments, antenna diodes, repair on
-       the routes, and the check that the final route has no overflow.
+       the routes (which sizes no cell down), and the check that the final
+       route has no overflow. Its slack report and list of worst paths
+       come from an estimate worked out anew from the final routes, as a
+       new session's on the saved database would be.
    * - 12 detailed route
      - ``detail_route.tcl``
      - Detailed routes, antenna rounds, fill cells, the router's own DRC,
@@ -140,71 +143,79 @@ Metal2 and Metal3 at three to six times the extracted resistance.
      - C (fF/um)
      - Fitted on
      - Refit on 8463e85, R / C
+     - Refit on release 1.2, R / C
    * - Metal1
      - none fitted
      - none fitted
      - not a routing layer
+     -
      -
    * - Metal2
      - 0.447
      - 0.1283
      - 685b9a0
      - 0.443 / 0.1260
+     - 0.443 / 0.1262
    * - Metal3
      - 0.445
      - 0.1464
      - 685b9a0
      - 0.442 / 0.1490
+     - 0.442 / 0.1489
    * - Metal4
      - 0.434
      - 0.1392
      - 685b9a0
      - 0.432 / 0.1399
+     - 0.432 / 0.1401
    * - Metal5
      - 0.436
      - 0.1427
      - 685b9a0
      - 0.438 / 0.1419
+     - 0.438 / 0.1429
    * - TopMetal1
      - 0.013
      - 0.1368
      - 685b9a0
      - too little wire for R / 0.1298
+     - too little wire for R / 0.1228
    * - Via1 to Via4
      - 20 a cut
      -
      - technology LEF, confirmed by the fit (20.06)
      -
+     - 20.06
 
 Metal1 carries no routed signal wire, because signal routing starts on
 Metal2, so the estimates never put wire on it and there is nothing to fit.
 TopMetal1 carries about 53 mm of signal wire in the whole block, and its
-refit capacitance is 5% below the committed value. Every other value is
-within 2% of its refit.
+refit capacitance is 5% (8463e85) and 11% (release 1.2) below the
+committed value. Every other value is within 2% of both refits.
 
-On the final layout (8463e85) the 1,000 worst setup paths of the global
-route, timed again on the OpenRCX extraction, differ in data-path delay by
-4.97% at most and 0.49% on average (95th percentile 1.36%), against a
-target of 5%. The committed values therefore hold, and the flow was not
-rebuilt with new ones. The worst path runs from the reorder store's weak
-pointer to the enable of its flags clock gate, which the estimate reads
-slower than the extraction (4.632 against 4.413 ns). The margin to the
-target is small, so this is the first place to look after a change of the
-placement.
+On release 1.0's layout (8463e85) the 1,000 worst setup paths of the
+global route, timed again on the OpenRCX extraction, differed in data-path
+delay by 4.97% at most, but only as the global-route stage read them in its
+own session. A new session on the same database read 5.60%, and so did the
+ECO's database of release 1.1, on a path that the ECO did not touch.
+``runs/rc-correlation.rst`` has the whole finding. In short:
 
-On the ECO's final database (release 1.1) the same check reads 5.60% at
-most and 0.44% on average, so the target is missed by one path. It is the
-same path, which the ECO did not touch: its extracted delay is unchanged,
-but its estimate is 4.660 ns. That figure is not the ECO's doing. A new
-session on release 1.0's own global-route database reads the same 4.660
-ns, where release 1.0's global-route stage had read 4.632 ns in its own
-session, so the 4.97% above held only in that session. Two nets carry the
-difference, the outputs of ``remap108061`` (a NAND4 driving a long net) and
-``rebuffer71106``, whose estimates are 88 and 54 ps slower than their
-extraction. Values refitted on the ECO's database read 5.45%, and a new
-global route of the whole database reads 5.60% again, so per-layer values
-alone do not bring this path inside 5%. The item is listed in
-``signoff/pending``.
+- The stage's session, after repair and an incremental route, kept
+  capacitances that the saved database does not give back (36.6 ps on a
+  path at most). The global-route stages now work their last estimate out
+  anew from the final routes (``tools/route_estimate.tcl``), and ``make
+  rc-correlation`` estimates in a session of its own and fails unless the
+  stage's list agrees with it within 1 ps on every path.
+- The outlier path had three weak drivers on long wires in sparse
+  surroundings, where the extraction gives 20 to 40% less capacitance than
+  one value per layer. Two of the drivers were buf_2 that global-route
+  repair had sized down to buf_1, and the third a nand4_1 in a cone that it
+  had written anew, all on paths that met. Refitted layer values, lone and
+  crowded values, and estimates from the extraction rules all stayed at
+  5.3% or more.
+- Global-route repair now sizes no cell down. On release 1.2's layouts,
+  rebuilt so from the frozen RTL, the worst path is 2.26% (mean 0.46%,
+  95th percentile 1.15%), and the stage and a new session agree to 0.0 ps.
 
 The kit's extraction rules are nominal only. Sign-off times the slow
 corner with their capacitance scaled by 1.12 and the fast corner by 0.88,
