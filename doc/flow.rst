@@ -244,7 +244,7 @@ fast corner for hold:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 12 12 12 12 12
+   :widths: 22 8 10 10 10 10 10 10
 
    * - Reading less sign-off's (ns)
      - Margin
@@ -253,6 +253,7 @@ fast corner for hold:
      - 77f1c2c
      - 07bbc05
      - 8463e85
+     - 4be07cb
    * - setup, placement
      - 0.20
      - -0.384
@@ -260,6 +261,7 @@ fast corner for hold:
      - -0.228
      - -0.134
      - -0.238
+     - -0.216
    * - setup, clock tree
      - 0.40
      - +0.246
@@ -267,6 +269,7 @@ fast corner for hold:
      - +0.131
      - +0.225
      - +0.121
+     - +0.143
    * - setup, global route
      - 0.35
      - +0.150
@@ -274,6 +277,7 @@ fast corner for hold:
      - +0.198
      - +0.298
      - +0.211
+     - +0.126
    * - setup, routed block
      - none
      - +0.035
@@ -281,6 +285,7 @@ fast corner for hold:
      - +0.095
      - +0.193
      - -0.032
+     - -0.072
    * - hold, clock tree and global route
      - 0.10
      - +0.032
@@ -288,6 +293,7 @@ fast corner for hold:
      - +0.061
      - +0.052
      - +0.062
+     - +0.061
    * - hold, routed block
      - none
      - +0.021
@@ -295,6 +301,7 @@ fast corner for hold:
      - +0.023
      - +0.020
      - +0.009
+     - +0.003
 
 The routed block was read on nominal parasitics up to 07bbc05 and on the
 corner parasitics since. The placement stage reads below sign-off, since
@@ -312,34 +319,42 @@ stopped after them, once the margin schedule had failed on them.
 the flow's routed block and, where ``build/signoff`` holds a run of the
 same layout, sign-off's slack, and fails where a stage is still more
 optimistic. In its table, *less* is the stage's slack less its margin,
-and *seen* is the stage's slack less that of the reference beside it. On
-the final layout (8463e85, sign-off record ``runs/signoff-8463e85.rst``):
+and *seen* is the stage's slack less that of the reference beside it.
+
+Since 4be07cb the global route's repair sizes no cell down and its figures
+come from an estimate worked out anew from the final routes. Its setup
+reading came 0.085 ns closer to sign-off's (0.126 against 0.211 ns more
+optimistic), so the 0.35 ns margin now holds more in hand, and it was not
+changed. On the layout of 4be07cb (release 1.2's revision-1 layout, with
+the sign-off run of its release record):
 
 ::
 
     setup (ns)
     stage          corner     slack   margin     less  extracted    seen   sign-off    seen  verdict
-    placement      slow       0.060    0.200   -0.140      0.266  -0.206      0.298  -0.238  ok
-    placement      fast       2.125    0.200    1.925      2.421  -0.296      2.441  -0.316  ok
-    clock tree     slow       0.419    0.400    0.019      0.266   0.153      0.298   0.121  ok
-    clock tree     fast       2.125    0.400    1.725      2.421  -0.296      2.441  -0.316  ok
-    global route   slow       0.509    0.350    0.159      0.266   0.243      0.298   0.211  ok
-    global route   fast       2.381    0.350    2.031      2.421  -0.040      2.441  -0.060  ok
+    placement      slow       0.060    0.200   -0.140      0.204  -0.144      0.276  -0.216  ok
+    placement      fast       2.125    0.200    1.925      2.420  -0.295      2.423  -0.298  ok
+    clock tree     slow       0.419    0.400    0.019      0.204   0.215      0.276   0.143  ok
+    clock tree     fast       2.125    0.400    1.725      2.420  -0.295      2.423  -0.298  ok
+    global route   slow       0.402    0.350    0.052      0.204   0.198      0.276   0.126  ok
+    global route   fast       2.380    0.350    2.030      2.420  -0.040      2.423  -0.043  ok
     hold (ns)
     stage          corner     slack   margin     less  extracted    seen   sign-off    seen  verdict
-    clock tree     slow       0.168    0.100    0.068      0.173  -0.005      0.161   0.007  ok
-    clock tree     fast       0.100    0.100    0.000      0.047   0.053      0.038   0.062  ok
-    global route   slow       0.177    0.100    0.077      0.173   0.004      0.161   0.016  ok
-    global route   fast       0.100    0.100    0.000      0.047   0.053      0.038   0.062  ok
-    extracted      slow       0.173    0.100    0.073      0.161   0.012  ok
-    extracted      fast       0.047    0.100   -0.053      0.038   0.009  ok
+    clock tree     slow       0.168    0.100    0.068      0.181  -0.013      0.167   0.001  ok
+    clock tree     fast       0.100    0.100    0.000      0.042   0.058      0.039   0.061  ok
+    global route   slow       0.177    0.100    0.077      0.181  -0.004      0.167   0.010  ok
+    global route   fast       0.100    0.100    0.000      0.042   0.058      0.039   0.061  ok
+    extracted      slow       0.181    0.100    0.081      0.167   0.014  ok
+    extracted      fast       0.042    0.100   -0.058      0.039   0.003  ok
     margin_schedule: pass
 
 ECO 1
 -----
 
-Revision 2 was made as a functional ECO on release 1.0's routed database,
-which the stages above rebuild unchanged. ``make eco`` applies the patches
+Revision 2 is made as a functional ECO on the routed database of revision
+1, which the stages above build. For release 1.1 that was release 1.0's
+own database; for release 1.2 it is the one that the corrected global-route
+stage builds (``runs/rc-correlation.rst``). ``make eco`` applies the patches
 in ``eco/`` to copies of the sources, synthesizes the patched RTL once as
 the reference of the equivalence proofs, and runs five stages in
 ``build/eco/flow``, each from the database of the one before. No cell of
@@ -387,15 +402,16 @@ the start database moves, which sign-off's ``frozen`` check holds.
        parasitics.
 
 The sign-off configuration of the ECO, ``signoff/lonato_rvr_eco1.toml``,
-has the block's limits, a ``[frozen]`` table against release 1.0's routed
-DEF, and goals on the size of the change that ``runs/eco1.rst`` predicted
+has the block's limits, a ``[frozen]`` table against the revision-1
+routed DEF that the same checkout builds, and goals on the size of the change that ``runs/eco1.rst`` predicted
 before the first sign-off run. The measurements of ``make`` take
-``LAYOUT=eco`` by default and ``LAYOUT=release`` for release 1.0.
+``LAYOUT=eco`` by default and ``LAYOUT=release`` for the revision-1 layout.
 
-On release 1.1's database the margin schedule is read with the ECO's
-global route and extraction in place of the release's, since the ECO
-redid only those stages, and with release 1.0's placement and clock tree.
-``make margins`` passes against the ECO's extraction and its sign-off
-run. Its global route reads setup 0.201 ns more optimistic than sign-off,
-inside the 0.35 ns margin, and hold at the fast corner 0.060 ns more
-optimistic, inside the 0.1 ns margin.
+On the ECO's database the margin schedule is read with the ECO's global
+route and extraction in place of the release's, since the ECO redid only
+those stages, and with the revision-1 layout's placement and clock tree.
+On release 1.2's database ``make margins`` passes against the ECO's
+extraction and its sign-off run. Its global route reads setup 0.126 ns
+more optimistic than sign-off, inside the 0.35 ns margin, and hold at the
+fast corner 0.061 ns more optimistic, inside the 0.1 ns margin (release
+1.1: 0.201 and 0.060 ns).

@@ -53,7 +53,7 @@ workload at the typical corner (85.3 mW internal, 32.3 mW switching and
 delays, so glitch power is not in the figure. The static drop with those
 feed points was 0.091% on VDD and 0.102% on VSS (1.1 and 1.2 mV). On
 release 1.1's layout the ECO's sign-off run measured 117.8 mW and the same
-0.102% on the worse rail.
+0.102% on the worse rail, and on release 1.2's 118.0 mW and 0.102%.
 
 The block draws nothing on TopMetal2, and ``make tm2-spacing`` confirms
 that its GDS holds no TopMetal2 shape that could break TM2.bR.
@@ -79,13 +79,14 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the routed
-layout of release 1.1 (ECO 1, revision 2), rebuilding the layout first
+layout of release 1.2 (ECO 1, revision 2), rebuilding the layout first
 where its inputs changed, and then checks each of them. The port figures
-below come from those views. Release 1.0's views (revision 1) are written
-into ``build/release_views`` by ``make views LAYOUT=release``, or from a
-checkout of eb0b469, and are checked the same way; its figures in these
-notes are those of the layout of commit 8463e85, which eb0b469 builds
-byte for byte. Both releases have the same pins, outline and abstract.
+below come from those views. Views of revision 1 are written into
+``build/release_views`` by ``make views LAYOUT=release`` (the rebuilt
+revision-1 layout), or from a checkout of eb0b469 (release 1.0's), and are
+checked the same way; release 1.0's figures in these notes are those of
+the layout of commit 8463e85, which eb0b469 builds byte for byte. All
+releases have the same pins, outline and abstract.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +212,21 @@ their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
 The chip should time its reset wires with these figures instead of the
 model arcs.
 
-The port figures of the flat layout of release 1.1 at zero port delay and
-without clock uncertainty are given below in ns. Against release 1.0 the
-ECO moved a few of them by up to 49 ps: the counter reads ``mom_valid``,
-``mom_ready`` and bit 107 of the moment beat, and the register block's new
-logic reads the address inputs. For each group the setup and hold are
-the largest over its inputs, the late clock-to-output the largest over its
-outputs and the early one the smallest.
+The port figures of the flat layout of release 1.2 at zero port delay and
+without clock uncertainty are given below in ns, as ``python3
+scripts/port_table.py build/views_logs`` writes them from the port timing
+of ``make views``. Against release 1.1 the largest setup of the ``smp_``
+inputs grew by 184, 98 and 54 ps at the slow, typical and fast corners
+(0.640 ns at the slow corner, on ``smp_tag[3]``), the largest ``s_axi_``
+setup by 107, 61 and 33 ps, and ``smp_ready``'s clock-to-output fell by up
+to 56 ps. The global-route stage, whose repair changed, is the only stage
+that built these cones differently. Every other figure moved by 11 ps or
+less. Against release 1.0 the ECO moved a few of them by up to
+49 ps: the counter reads ``mom_valid``, ``mom_ready`` and bit 107 of the
+moment beat, and the register block's new logic reads the address inputs.
+For each group the setup and hold are the largest over its inputs, the
+late clock-to-output the largest over its outputs and the early one the
+smallest.
 
 .. list-table::
    :header-rows: 1
@@ -230,34 +239,34 @@ outputs and the early one the smallest.
      - fast
    * - ``smp_`` inputs
      - setup / hold
-     - 0.456 / 0.946
-     - 0.170 / 0.615
-     - 0.034 / 0.429
+     - 0.640 / 0.943
+     - 0.268 / 0.611
+     - 0.088 / 0.426
    * - ``mom_ready``
      - setup / hold
-     - 1.150 / 0.943
-     - 0.665 / 0.620
-     - 0.393 / 0.436
+     - 1.158 / 0.937
+     - 0.670 / 0.617
+     - 0.397 / 0.434
    * - ``s_axi_`` inputs
      - setup / hold
-     - 2.939 / 1.154
-     - 1.727 / 0.734
-     - 1.056 / 0.494
+     - 3.046 / 1.148
+     - 1.788 / 0.730
+     - 1.089 / 0.492
    * - ``smp_ready``
      - clock-to-output, late / early
-     - 3.251 / 2.917
-     - 2.023 / 1.813
-     - 1.331 / 1.198
+     - 3.195 / 2.862
+     - 1.990 / 1.780
+     - 1.310 / 1.179
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.430 / 1.954
-     - 1.545 / 1.251
-     - 1.039 / 0.850
+     - 2.433 / 1.950
+     - 1.545 / 1.247
+     - 1.038 / 0.848
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.297 / 2.098
-     - 2.010 / 1.314
-     - 1.292 / 0.880
+     - 3.308 / 2.097
+     - 2.014 / 1.312
+     - 1.294 / 0.879
 
 Checks
 ~~~~~~

@@ -176,3 +176,26 @@ routed layout.
      - 67.4%, 2,955,940 um2 of cells (ECO)
      - SIGNOFF PASS of both, 30 and 31 checks, nothing open; own
        measurements pass but the ECO's RC correlation (open); release 1.1
+   * - ``rc-correlation.rst``, release 1.2
+     - 4be07cb (release layout rebuilt, ECO 1 on it)
+     - ``make eco``, RC correlation, sign-off ``--record`` of the figures
+       that moved
+     - +0.276
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 2,968,197 um2 of cells (release layout), 2,970,429 (ECO)
+     - RC correlation 2.26% on both (was 5.60%); the stage and a new
+       session agree to 0.0 ps
+   * - ``release-1.2.rst``
+     - 4be07cb (both layouts)
+     - clean checkout, ``make signoff``, release run of both layouts
+     - +0.276
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 2,970,429 um2 of cells (ECO)
+     - SIGNOFF PASS of both, 30 and 31 checks, nothing open; every own
+       measurement passes, RC correlation 2.26%; release 1.2

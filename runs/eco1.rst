@@ -4,7 +4,9 @@ ECO 1: censored-gate counter (revision 2)
 ECO 1 adds ``CENSORED_GATES`` and changes ``ID`` on a copy of release 1.0's
 routed database (commit eb0b469), without moving any of its cells. The RTL,
 testbench and model changes are the patches in ``eco/``, and ``make eco``
-runs the stages ``flow/eco_*.tcl``.
+runs the stages ``flow/eco_*.tcl``. This record is of release 1.1. For
+release 1.2 the same scripts ran on the rebuilt revision-1 layout, and
+``runs/release-1.2.rst`` gives the ECO's figures there.
 
 Prediction
 ----------

@@ -153,13 +153,13 @@ that differ by more than 10 ps (C in fF, R in ohm, lengths in um):
      - Global route
      - Detailed route, vias
    * - ``rebuffer14943``, inv_2
-     - +21.6
+     - +21.5
      - 38.5 / 32.9
      - 549 / 488
      - M2 14, M4 65, M5 194
      - M2 2, M3 17, M4 58, M5 169; 19
    * - ``rebuffer29438``, buf_1
-     - +17.3
+     - +17.5
      - 26.9 / 22.9
      - 539 / 460
      - M3 22, M4 94, M5 101
@@ -183,7 +183,7 @@ that differ by more than 10 ps (C in fF, R in ohm, lengths in um):
      - M2 29, M3 36, M4 22, M5 29, TM1 137
      - M2 4, M3 10, M4 23, M5 8, TM1 121; 10
    * - ``rebuffer71106``, buf_1
-     - +56.2
+     - +56.4
      - 47.4 / 35.9
      - 326 / 323
      - M3 50, M4 122, M5 216
