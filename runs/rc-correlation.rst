@@ -239,7 +239,9 @@ Attempts
 Each was measured on copies of release 1.0's global-route database or on
 layouts built from its clock-tree database. The estimate was always read
 in a new session, against the same OpenRCX extraction of the routed
-layout:
+layout. The trials ran from scratch copies of the stage script and of the
+measurement, which are not kept in the repository; the flow's fix is the
+last row but one:
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +257,11 @@ layout:
        or only nets of 20, 50 or 100 um and more; the long wires
      - 5.41% to 6.91%
      -
-   * - C per layer for a lone and for a crowded wire, fitted with the
-       router's crowding factors; the sparse surroundings
+   * - C per layer for a lone and for a crowded wire, which the router's
+       estimate can weigh net by net, fitted; the sparse surroundings
      - 5.31%
-     - net error 15.8% against 15.9%: the router's crowding does not follow
-       what OpenRCX sees
+     - net error 15.8% against 15.9%: the router's weighing does not
+       follow what OpenRCX sees
    * - estimates from the kit's extraction rules; the sparse surroundings
      - 7.24%
      -
