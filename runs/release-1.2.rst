@@ -115,8 +115,19 @@ Release 1.2's layout (ECO 1)
     SIGNOFF PASS lonato_rvr_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 The release runs leave out the kit's extra DRC rules, as sign-off does for
-a release above 10,000 cells, and no run of release 1.2 ran them (see the
-README's open items).
+a release above 10,000 cells. After the release run, ``signoff run
+signoff/lonato_rvr_eco1.toml --only drc`` on the same ECO layout (the
+working build's, DEF sha256 33c08c56...) ran them, alone on the machine,
+in 1 hour 29 minutes 31 seconds:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5366 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, ... (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules; drc_violations 0
+
+They did not run on the revision-1 layout of release 1.2.
 
 Project steps
 -------------
