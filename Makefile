@@ -196,7 +196,33 @@ eco-rewired: $(ECO_FLOW)/eco_5_detail_route.stamp
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
-# The measurements below judge the ECO's layout (release 1.1) unless LAYOUT=release names release 1.0's.
+# ECO 2 (revision 3), a metal-only change on a copy of ECO 1's routed layout that uses spare cells only.
+# Revision 3's patches in eco/rev3 are applied after revision 2's; the result is synthesized once whole, as the
+# reference of ECO 2's proofs.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_FLOW := $(ECO2_DIR)/flow
+ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch $(wildcard eco/rev3/tb.patch) $(wildcard eco/rev3/model.patch)
+
+.PHONY: eco2-sources eco2-synth eco2-model-tests
+eco2-sources: $(ECO2_DIR)/sources.stamp
+$(ECO2_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO2_DIR)
+	@$(STAMP) $@ --in scripts/eco_sources.sh --list rtl/files.f --list tb/bench.f --in model/rvr_model.py \
+	    --in model/signals.py $(foreach patch,$(ECO2_PATCHES),--in $(patch)) --log $(ECO2_DIR)/sources.log \
+	    -- scripts/eco_sources.sh $(ECO2_SRC) $(ECO2_PATCHES)
+
+eco2-synth: $(ECO2_DIR)/synth/synth.stamp
+$(ECO2_DIR)/synth/synth.stamp: $(ECO2_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(ECO2_DIR)/synth
+	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(ECO2_SRC)/files.f $(CONSTRAINTS) --log $(ECO2_DIR)/synth/synth.log \
+	    -- $(SYNTH_RUN) $(KIT) $(ECO2_SRC)/files.f constraints/flow.sdc $(ECO2_DIR)/synth $(THREADS)
+
+# the revision-3 model at the recovery limit's boundary
+eco2-model-tests: eco2-sources
+	$(PYTHON) -m pytest -q tests/test_model_eco2.py
+
+# The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco
 ifeq ($(LAYOUT),release)
 LAYOUT_DIR := $(FLOW_DIR)
@@ -220,8 +246,19 @@ LAYOUT_SYNTH := $(ECO_DIR)/synth
 LAYOUT_RTL := $(ECO_SRC)/files.f
 LAYOUT_ID := 52565202
 VERIFY_DIR := $(ECO_DIR)/verify
+else ifeq ($(LAYOUT),eco2)
+LAYOUT_DIR := $(ECO2_FLOW)
+ROUTED := $(ECO2_FLOW)/eco2_3_detail_route.stamp
+LAYOUT_GDS := $(ECO2_FLOW)/gds.stamp
+LAYOUT_STAGES := --flow $(ECO2_FLOW) --global-route eco2_2_global_route --database eco2_3_detail_route
+SIGNOFF_CONFIG := signoff/lonato_rvr_eco2.toml
+SIGNOFF_OUT := build/signoff_eco2
+LAYOUT_SYNTH := $(ECO2_DIR)/synth
+LAYOUT_RTL := $(ECO2_SRC)/files.f
+LAYOUT_ID := 52565203
+VERIFY_DIR := $(ECO2_DIR)/verify
 else
-$(error LAYOUT must be release or eco, not $(LAYOUT))
+$(error LAYOUT must be release, eco or eco2, not $(LAYOUT))
 endif
 
 include tools/verify.mk
