@@ -50,7 +50,8 @@ $(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.stamp,pins,--in $(FLOW_DIR)/2_ma
 $(eval $(call stage,4_scan_swap,$(FLOW_DIR)/3_pins.stamp,scan_swap,--in $(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_power,$(FLOW_DIR)/4_scan_swap.stamp,power,--in $(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_power.stamp,global_place,$(CONSTRAINTS) --in $(FLOW_DIR)/5_power.odb))
-$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.stamp,scan_stitch,--in $(FLOW_DIR)/6_global_place.odb --in $(FLOW_DIR)/synth/synchronizers.txt))
+$(eval $(call stage,6_spares,$(FLOW_DIR)/6_global_place.stamp,spares,--in $(FLOW_DIR)/6_global_place.odb --in flow/spare_grid.py))
+$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_spares.stamp,scan_stitch,--in $(FLOW_DIR)/6_spares.odb --in $(FLOW_DIR)/synth/synchronizers.txt))
 $(eval $(call stage,8_detail_place,$(FLOW_DIR)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(FLOW_DIR)/7_scan_stitch.odb))
 $(eval $(call stage,8_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
 
@@ -263,8 +264,8 @@ endif
 
 include tools/verify.mk
 
-# floorplan and scan targets: of release 1.0's placed layout, or of the ECO's routed one
-CHECKED_DEF := $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.def,$(ECO_FLOW)/final.def)
+# floorplan and scan targets: of revision 1's placed layout, or of an ECO's routed one
+CHECKED_DEF := $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.def,$(LAYOUT_DIR)/final.def)
 check: $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.stamp,$(ROUTED))
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECKED_DEF) --settings flow/settings.tcl \
 	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
@@ -295,6 +296,7 @@ rc-correlation: $(ROUTED)
 margins: $(ROUTED)
 	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
 	    $(if $(filter eco,$(LAYOUT)),--eco $(ECO_FLOW)) \
+	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 
 # Hand-off views in build/views, written from the routed layout of LAYOUT, each checked after its check has
@@ -462,30 +464,51 @@ congestion-map: $(FLOW_DIR)/11_global_route.stamp
 stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
 
-# Every level from the checkout to GDS, release 1.0's layout and ECO 1's, the whole sign-off run of each and the
-# project's own measurements of each. The ECO's sign-off run goes on beside release 1.0's measurements, one whole
-# sign-off run at a time. Each step runs even if one before it failed, and the target fails if any did.
-# SIGNOFF_OPTIONS=--release runs the release bars.
-SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing scan-shift reset-sim \
-	reset-crossings tightenings views equiv
+# Every level from the checkout to GDS, the three layouts (revision 1 with its spare cells, ECO 1 and ECO 2), the
+# whole sign-off run of each and the project's own measurements of each. The sign-off runs go one after another,
+# each beside the measurements of the layout before it, and each records its wall time and peak memory. Each
+# step runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the
+# release bars.
+SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing spares scan-shift \
+	reset-sim reset-crossings tightenings views equiv
 RELEASE_ONLY_STEPS := stage-table congestion-map
-signoff: final gds place eco
+ECO2_ONLY_STEPS := base-layers
+MEASURED_SIGNOFF = $(PYTHON) scripts/measure_run.py --record build/$(2).measure --label $(1) -- \
+	signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS) --out build/$(2)
+
+# $(call steps,LAYOUT,title,steps): the project's measurements of one layout
+define steps
+for step in $(3); do \
+    echo "=== $(2): $$step"; $(MAKE) --no-print-directory $$step LAYOUT=$(1) \
+        || { status=1; echo "=== $(2): $$step FAILED"; }; \
+done
+endef
+
+# $(call background_signoff,NAME,FOLDER): a sign-off run in the background, its log and status kept
+define background_signoff
+rm -f build/$(2).status; \
+{ $(call MEASURED_SIGNOFF,$(1),$(2)) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } & \
+signoff_run=$$!
+endef
+
+define collect_signoff
+wait $$signoff_run; \
+echo "=== $(1): sign-off"; cat build/$(2).log; \
+[ "$$(cat build/$(2).status)" = 0 ] || status=1
+endef
+
+signoff: final gds place eco eco2
 	@status=0; \
-	signoff run signoff/lonato_rvr.toml $(SIGNOFF_OPTIONS) --out build/signoff || status=1; \
-	rm -f build/signoff_eco1.status; \
-	{ signoff run signoff/lonato_rvr_eco1.toml $(SIGNOFF_OPTIONS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
-	    echo $$? > build/signoff_eco1.status; } & \
-	eco_run=$$!; \
-	for step in $(SIGNOFF_STEPS) $(RELEASE_ONLY_STEPS); do \
-	    echo "=== release 1.0: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=release \
-	        || { status=1; echo "=== release 1.0: $$step FAILED"; }; \
-	done; \
-	wait $$eco_run; \
-	echo "=== ECO 1: sign-off"; cat build/signoff_eco1.log; \
-	[ "$$(cat build/signoff_eco1.status)" = 0 ] || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== ECO 1: $$step"; $(MAKE) --no-print-directory $$step LAYOUT=eco || { status=1; echo "=== ECO 1: $$step FAILED"; }; \
-	done; exit $$status
+	$(call MEASURED_SIGNOFF,lonato_rvr,signoff) || status=1; \
+	$(call background_signoff,lonato_rvr_eco1,signoff_eco1); \
+	$(call steps,release,revision 1,$(SIGNOFF_STEPS) $(RELEASE_ONLY_STEPS)); \
+	$(call collect_signoff,ECO 1,signoff_eco1); \
+	$(call background_signoff,lonato_rvr_eco2,signoff_eco2); \
+	$(call steps,eco,ECO 1,$(SIGNOFF_STEPS)); \
+	$(call collect_signoff,ECO 2,signoff_eco2); \
+	$(call steps,eco2,ECO 2,$(SIGNOFF_STEPS) $(ECO2_ONLY_STEPS)); \
+	cat build/signoff.measure build/signoff_eco1.measure build/signoff_eco2.measure; \
+	exit $$status
 
 # the surviving mutants change no output: formal proofs and a four-state run of the engine
 .PHONY: mutant-proofs

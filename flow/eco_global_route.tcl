@@ -46,9 +46,16 @@ unset_dont_touch [get_nets $touched_names]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Start cells are held from here on: with the spare groups in the base, repair's own legalization once moved a
+# start cell by a site beside a new buffer.
 set before [dict create]
+set held {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added_names} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
 }
 global_route -start_incremental
 repair_design
@@ -60,13 +67,9 @@ set_dont_use $kit(dont_use)
 
 # Cells that repair added are placed with every other cell held.
 set repaired {}
-set held {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         lappend repaired [$inst getName]
-    } elseif {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added_names} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
     }
 }
 detailed_placement

@@ -1,7 +1,7 @@
 # Scan chains by location
 
 source flow/common.tcl
-load_stage 6_global_place
+load_stage 6_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -55,6 +55,15 @@ set topmetal1_width 2.2
 set topmetal1_pitch 75.6
 set topmetal1_offset 13.6
 
+# spare cells
+# Groups of spare cells sit on a staggered grid: rows at most 170 um apart that pass along each SRAM strip's
+# edges, and groups 300 um apart along each row. That keeps every site within about 155 um of a group on open
+# rows, and the grid is filled in wherever a site lies beyond 188 um, against the 200 um that a metal-only fix
+# may reach.
+set spare_reach 200.0
+set spare_pitch 300.0
+set spare_row_spacing 170.0
+
 # scan
 set core_chains 7
 set axi_chain 7

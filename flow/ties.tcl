@@ -16,9 +16,16 @@ set tie_masters [list [lindex $kit(tie_high) 0] [lindex $kit(tie_low) 0]]
 set tie_net(1) NULL
 set tie_net(0) NULL
 set repeaters {}
+# The spare groups' ties are their own, and stay as the spare stage made them.
+set spare_ties {}
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && [[$inst getMaster] getName] in $tie_masters} {
+        lappend spare_ties $inst
+    }
+}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {$cell ni $tie_masters} continue
+    if {$cell ni $tie_masters || $inst in $spare_ties} continue
     set value [expr {$cell eq [lindex $kit(tie_high) 0]}]
     set level [list [list [[$inst findITerm [expr {$value ? [lindex $kit(tie_high) 1] : [lindex $kit(tie_low) 1]}]] getNet] $value]]
     if {$tie_net($value) eq "NULL"} {
@@ -83,8 +90,33 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ties: [llength $repeaters] buffers and inverters taken off constant nets"
+set spare_loads {}
+foreach inst $spare_ties {
+    set_dont_touch [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [[$iterm getNet] getName]
+            lappend spare_loads [$inst getName] [llength [[$iterm getNet] getITerms]]
+        }
+    }
+}
 repair_tie_fanout -separation 1.0 [join $kit(tie_high) /]
 repair_tie_fanout -separation 1.0 [join $kit(tie_low) /]
+foreach {name pins} $spare_loads {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ties: spare tie $name was removed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[llength [[$iterm getNet] getITerms]] != $pins} {
+            error "ties: spare tie $name lost loads"
+        }
+        unset_dont_touch [[$iterm getNet] getName]
+    }
+    unset_dont_touch $name
+}
+puts "ties: [expr {[llength $spare_loads] / 2}] spare ties kept as placed"
 detailed_placement
 check_placement
 save_stage 9_ties

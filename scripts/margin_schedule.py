@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--signoff", type=Path, help="report.json of a sign-off run of the same layout")
     parser.add_argument("--eco", type=Path, help="an ECO's folder, whose global route and routed block take the "
                         "place of the flow's; placement and the clock tree stay the flow's")
+    parser.add_argument("--eco-global-route", default=ECO_GLOBAL_ROUTE, help="the ECO's global-route stage")
+    parser.add_argument("--eco-final", default=ECO_FINAL, help="the ECO's routed stage")
     args = parser.parse_args()
 
     # (label, folder, stage) of each reading
@@ -109,9 +111,9 @@ def main():
     hold_stages = [(label, args.flow, stage) for label, stage in HOLD_STAGES]
     final = (FINAL[0], args.flow, FINAL[1])
     if args.eco:
-        stages[-1] = (stages[-1][0], args.eco, ECO_GLOBAL_ROUTE, stages[-1][3])
-        hold_stages[-1] = (hold_stages[-1][0], args.eco, ECO_GLOBAL_ROUTE)
-        final = (FINAL[0], args.eco, ECO_FINAL)
+        stages[-1] = (stages[-1][0], args.eco, args.eco_global_route, stages[-1][3])
+        hold_stages[-1] = (hold_stages[-1][0], args.eco, args.eco_global_route)
+        final = (FINAL[0], args.eco, args.eco_final)
 
     settings = dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", args.settings.read_text(), re.M))
     for key in [key for _, _, key in STAGES] + ["hold_margin"]:
