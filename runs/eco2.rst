@@ -1,0 +1,162 @@
+ECO 2: recovery limit at equality and ID 0x52565203 (revision 3)
+================================================================
+
+ECO 2 makes revision 3 in metal alone, on a copy of ECO 1's routed database
+built on the base with spare cells. No cell is added, removed, moved or
+resized. Spare cells are taken off their ties and wired into the new logic,
+and a few pins of existing cells move to other nets.
+
+Where the change goes
+---------------------
+
+``scripts/eco2_points.py`` finds the points in the layout's own netlist by
+function. It simulates the fan-in cones of the decision's ``recover`` and
+``weak_censored`` flip-flops and of ``s_axi_rdata[0]`` on 16,384 random
+patterns, biased so that a quarter of them sit exactly at the limit, and
+matches the nets' signatures against the functions that revision 3 needs.
+It then proves the planned change on the cone with the SMT solver (z3). The
+script stops with an error if a point can't be found or a proof fails.
+
+**The comparison.** Synthesis did not build ``log_ratio`` as a net. It folded
+``strong_log_q - weak_log_q <= recovery_limit`` into one carry-save sum, the
+sign of ``~strong + weak + limit + 1``, so there is no bit of the log ratio
+to compare against the limit. The 18-bit equality of the plan's data-pin form
+would then need about 15 xnor2 on sum and carry bits, a 15-input AND tree
+and the two gates at the flip-flops, about 30 spares from seven groups.
+
+We use the carry-in instead. Revision 3's test ``log_ratio < limit`` is the
+sign of ``~strong + weak + limit``, the same sum without the ``+ 1``. The
+comparator sees bit 0 only through the carry out of its bit-0 column, where
+``n = !strong[0] + weak[0] + limit[0]``. With the ``+ 1`` that carry is
+``floor((n + 1) / 2)`` (0, 1 or 2), and without it ``floor(n / 2)``. The
+column has two outputs, ``and3`` for n = 0 and ``or3`` for n < 3, and both
+feed one ``a221oi``. For revision 3 the ``and3`` input must become n <= 1,
+the majority of ``strong[0]``, ``!weak[0]`` and ``!limit[0]``, and the
+``or3`` input must become 1. The script finds the cheapest cells for that on
+the group's cell types: one ``xnor2`` (``!limit[0]`` against ``!weak[0]``)
+selecting, in one ``mux2``, between ``strong[0]`` and ``!limit[0]``. The
+``or3`` input goes to a tie-high.
+
+On the netlist of ECO 1's layout the solver proves::
+
+    recover_d'       = recover_d and not equal
+    weak_censored_d' = weak_censored_d or (recover_d and equal)
+    equal            = (strong_log_q - weak_log_q == limit), 18 bits
+
+where ``limit`` is the bank's recovery limit, proved equal to
+``recovery_table`` of the chosen bank. That is the plan's data-pin form, so
+the flip-flops take exactly revision 3's values.
+
+**The ID.** ECO 1 forced bit 0 of ``s_axi_rdata`` low on an ID read with an
+``and2`` after the release's next-state logic, which still gives 1 there, as
+revision 1 did. Revision 3 needs exactly that bit again, so the flip-flop's
+D pin goes back to the release's net and no spare is used. The solver proves
+that net equal to ECO 1's D function or the ID read.
+
+The three outputs left without loads (the column's ``and3`` and ``or3`` and
+ECO 1's ``and2``) lose their nets, and their outputs stay open as a spare's
+do.
+
+Prediction
+----------
+
+Written before the layout run, from the netlist stage on ECO 1's routed
+database of the spared base (``flow/eco2_netlist.tcl``, which makes no
+route) and a timing session on that database (estimated parasitics of
+placement, for the change, and ECO 1's extracted parasitics for today's
+slack).
+
+Spare cells. Group ``spare_g073`` is the nearest group that holds both
+types, 152 um (Manhattan) from the comparator's bit-0 column. It gives
+``xnor2_1_a`` and ``mux2_2``, and its ``tiehi_0`` takes the ``or3`` input. No
+other group is touched.
+
+Nets. The change touches 8 nets and removes 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``strong_log_q[0]``, ``!weak[0]``, ``!limit[0]``
+     - a new load each at the spares (``!limit[0]`` two)
+   * - two new nets
+     - ``xnor2`` to ``mux2``, ``mux2`` to the ``a221oi``
+   * - the group's tie-high
+     - gains the ``a221oi`` input
+   * - the group's tie-low
+     - loses the five inputs of the two spares
+   * - the release's next state of ``s_axi_rdata[0]``
+     - gains the flip-flop's D pin
+   * - ``and3`` and ``or3`` outputs, ECO 1's ``and2`` output
+     - removed
+
+The router may move a few neighbours of the new wires to make way. We
+predict at most 30 nets rerouted, the 11 that the change makes with as many
+again and some margin, and that is the sign-off goal ``nets_rerouted``.
+
+Wire. The new wires run between the bit-0 column and the group, about
+110 um south of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Manhattan estimate (um)
+   * - ``!limit[0]`` to ``xnor2`` A and ``mux2`` A1
+     - 149 + 10
+   * - ``!weak[0]`` to ``xnor2`` B
+     - 132
+   * - ``strong_log_q[0]`` to ``mux2`` A0
+     - 122
+   * - ``xnor2`` to ``mux2`` S
+     - 8
+   * - ``mux2`` to ``a221oi`` C1
+     - 143
+   * - tie-high to ``a221oi`` A2
+     - 139
+   * - next state to ``s_axi_rdata[0]`` D
+     - 10
+
+That is about 710 um added and 120 um removed (mostly ECO 1's ``and2`` to
+the flip-flop), about 0.6 mm more in all.
+
+Timing. The new logic lies on the paths from the bank choice and the bit-0
+operands through the comparator to both decision flip-flops. The weak
+``a22oi_1`` that drives ``!limit[0]`` takes the longest new wire, and on
+placement estimates its delay grows to about 0.7 ns. The worst path through
+the changed pin loses 0.73 ns and the two flip-flops' worst paths 0.61 ns.
+``s_axi_rdata[0]`` loses the ``and2``, so its setup gains 0.21 ns and its
+hold loses 0.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (slow setup, fast hold)
+     - ECO 1, extracted (ns)
+     - Change, placement estimate (ns)
+     - Predicted ECO 2 (ns)
+   * - ``weak_censored`` D, setup
+     - 1.355
+     - -0.61
+     - about 0.75
+   * - ``recover`` D, setup
+     - 1.439
+     - -0.61
+     - about 0.83
+   * - ``recover``, ``weak_censored`` D, hold
+     - 0.266, 0.262
+     - 0
+     - 0.26
+   * - ``s_axi_rdata[0]`` D, setup
+     - 0.621
+     - +0.21
+     - about 0.83
+   * - ``s_axi_rdata[0]`` D, hold
+     - 0.349
+     - -0.08
+     - about 0.27
+
+Every changed path keeps more than 0.25 ns, so we expect no repair and no
+spare ``buf_4`` or ``dlygate4sd3_1``. The slew at ``!limit[0]`` is about
+0.84 ns against the 1.2 ns limit.
