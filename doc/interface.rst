@@ -1,10 +1,12 @@
 Lonato-RVR interface specification
 ==================================
 
-This is what the block shows at its ports and registers, in two
-revisions: revision 1 is release 1.0, and revision 2 (release 1.1) adds the
-``CENSORED_GATES`` register and changes ``ID``. Nothing else differs
-between them: ports, beats, order, latency and throughput are the same. Arithmetic,
+This is what the block shows at its ports and registers, in three
+revisions. Revision 1 is release 1.0, and revision 2 (release 1.1) adds the
+``CENSORED_GATES`` register and changes ``ID``. Revision 3 censors a weak
+trip whose power ratio equals ``RECOVERY_LIMIT``, which revision 2
+recovers, and changes ``ID``. Nothing else differs between them: ports,
+beats, order, latency and throughput are the same. Arithmetic,
 schedule and reset rules are in the specification (``doc/specification.rst``).
 A transfer on a valid/ready pair happens at a rising edge of its clock at
 which both are high.
@@ -157,8 +159,8 @@ Moment beat
        every weak beat)
    * - 107
      - ``weak_censored``
-     - a weak trip was found above the floor but the power ratio exceeded
-       the recovery limit (0 on weak beats)
+     - a weak trip was found above the floor but the power ratio was over
+       the recovery limit, or equal to it in revision 3 (0 on weak beats)
    * - 106
      - ``below_noise``
      - power under the noise test
@@ -211,7 +213,8 @@ domain.
      - ``ID``
      - RO
      - register
-     - 0x52565201 in revision 1, 0x52565202 in revision 2
+     - 0x52565201 in revision 1, 0x52565202 in revision 2, 0x52565203 in
+       revision 3
    * - 0x004
      - ``CONTROL``
      - WO
@@ -233,7 +236,9 @@ domain.
      - ``RECOVERY_LIMIT``
      - RW banked
      - register
-     - bits 11:0, unsigned, 1/256 octave
+     - bits 11:0, unsigned, 1/256 octave. A weak trip whose log power ratio
+       equals it is recovered in revisions 1 and 2 and censored in revision 3
+       (specification, Decision)
    * - 0x014
      - ``WEAK_FLOOR``
      - RW banked
@@ -253,7 +258,7 @@ domain.
      - ``CENSORED_GATES``
      - RO
      - core
-     - revision 2 only: bits 15:0, gates whose strong beat left with
+     - revisions 2 and 3: bits 15:0, gates whose strong beat left with
        ``weak_censored`` set since the core reset, saturating (see
        `Censored-gate count`_); in revision 1 an address not listed
    * - 0x100 + 4i
@@ -280,7 +285,7 @@ domain.
 
 Write data bits above a field are ignored. Reset values: ``CONTROL`` and
 ``STATUS.COMMIT_PENDING`` 0, ``CURRENT_BANK`` 0 (core reset),
-``DROPPED_GATES`` 0 (core reset), and in revision 2 ``CENSORED_GATES`` 0
+``DROPPED_GATES`` 0 (core reset), and in revisions 2 and 3 ``CENSORED_GATES`` 0
 (core reset). The tables have no reset value.
 
 Responses
@@ -294,7 +299,7 @@ Responses
      - Response
      - Effect
    * - an address not listed, or a write to ``ID``, ``STATUS``,
-       ``DROPPED_GATES`` or (revision 2) ``CENSORED_GATES``
+       ``DROPPED_GATES`` or (revisions 2 and 3) ``CENSORED_GATES``
      - SLVERR
      - none; reads return 0
    * - read of ``CONTROL``
@@ -324,7 +329,7 @@ handshake to the response.
 Censored-gate count
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 2 only. ``CENSORED_GATES`` counts a gate when its strong beat is
+Revisions 2 and 3. ``CENSORED_GATES`` counts a gate when its strong beat is
 transferred on ``mom_`` (``mom_valid`` and ``mom_ready`` high at a ``clk``
 edge) with ``weak_censored`` (bit 107) set. Weak beats carry
 ``weak_censored`` = 0 and are never counted. The count stops at 0xFFFF, is

@@ -11,9 +11,12 @@ formats and registers are given in the interface specification
 (``doc/interface.rst``); this document gives the function, the arithmetic
 to the bit, the schedule, the clocks and resets, and the physical plan.
 
-Two revisions are described. Revision 1 is release 1.0; revision 2
+Three revisions are described. Revision 1 is release 1.0; revision 2
 (release 1.1, made as an ECO on release 1.0's layout) adds the
-``CENSORED_GATES`` count and changes ``ID``, and changes nothing else.
+``CENSORED_GATES`` count and changes ``ID``. Revision 3 (ECO 2, a change of
+revision 2's layout in metal only) censors a weak trip whose power ratio
+equals ``RECOVERY_LIMIT``, which revisions 1 and 2 recover, and changes
+``ID``. Each revision changes nothing else.
 
 Every rule that verification needs is stated once, here or in the
 interface specification. The reference model (``model/``) implements this
@@ -191,12 +194,22 @@ entry, ``Ls = lg(S[s])``, ``Lw = lg(S[w])``, ``L0 = lg(R0)``,
 ``Ln = lg(N)``::
 
     floor_ok = 2*Lw >= Ln + L0 + WEAK_FLOOR
-    ratio_ok = Ls - Lw <= RECOVERY_LIMIT
+    ratio_ok = Ls - Lw <= RECOVERY_LIMIT    (revisions 1 and 2)
+    ratio_ok = Ls - Lw <  RECOVERY_LIMIT    (revision 3)
     recover  = floor_ok and ratio_ok
     weak_censored = floor_ok and not ratio_ok
 
 ``WEAK_FLOOR`` (signed) and ``RECOVERY_LIMIT`` (unsigned) come from the
-gate's table bank. In revision 2 every gate whose strong beat leaves with
+gate's table bank. The software that tunes ``RECOVERY_LIMIT`` takes it as
+the smallest log ratio that must be censored, and revision 3 follows it.
+In revisions 1 and 2 the limit is the largest ratio that is still
+recovered. The two differ only where ``Ls - Lw`` equals the limit. For
+example, a gate with ``Ls - Lw`` = 600 (about 2.3 octaves) is recovered at
+``RECOVERY_LIMIT`` = 600 by revisions 1 and 2 and censored by revision 3,
+which recovers it from a limit of 601 up. Since ``Ls`` >= ``Lw``, a limit
+of 0 censors every weak trip above the floor in revision 3.
+
+In revisions 2 and 3 every gate whose strong beat leaves with
 ``weak_censored`` is counted in ``CENSORED_GATES`` when that beat is
 transferred (interface specification, Censored-gate count), so that the
 software that tunes ``RECOVERY_LIMIT`` sees how often a weak trip was
@@ -555,10 +568,10 @@ start at any point of a transfer between the clocks.
 - clears the demodulator, lanes, sequencer, dealias unit, reorder store
   state and output, drops every gate in flight and every undelivered beat;
 - makes bank 0 current and clears the bank use counts,
-  ``DROPPED_GATES`` and, in revision 2, ``CENSORED_GATES``;
+  ``DROPPED_GATES`` and, in revisions 2 and 3, ``CENSORED_GATES``;
 - holds ``smp_ready`` and ``mom_valid`` low until 4 cycles after release;
 - makes AXI accesses to the core domain (``NOISE``, ``DROPPED_GATES``,
-  and in revision 2 ``CENSORED_GATES``)
+  and in revisions 2 and 3 ``CENSORED_GATES``)
   complete with SLVERR and no effect from the register block's next cycle
   until 4 ``s_axi_aclk`` cycles after release. An access already handed to
   the core when the reset starts may or may not have taken effect and ends
