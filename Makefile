@@ -223,6 +223,34 @@ $(ECO2_DIR)/synth/synth.stamp: $(ECO2_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FO
 eco2-model-tests: eco2-sources
 	$(PYTHON) -m pytest -q tests/test_model_eco2.py
 
+# ECO 2 stages, each from the database of the one before; the first starts from a copy of ECO 1's routed
+# database. Spare cells are wired in and nets rerouted; no cell is added, moved or resized.
+ECO2_ENV := FLOW_DIR=$(ECO2_FLOW) RELEASE_REGISTERS=$(FLOW_DIR)/synth/registers.tsv
+
+$(ECO2_FLOW)/eco2_0_start.stamp: $(ECO_FLOW)/eco_5_detail_route.stamp FORCE
+	@mkdir -p $(ECO2_FLOW)
+	@$(STAMP) $@ --in $(ECO_FLOW)/final.odb -- cp $(ECO_FLOW)/final.odb $(ECO2_FLOW)/eco2_0_start.odb
+
+define eco2_stage
+$(ECO2_FLOW)/$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ --in flow/$(3).tcl $$(ECO_COMMON) $(4) --log $(ECO2_FLOW)/$(1).log -- env $$(ECO2_ENV) $$(PNR_RUN) flow/$(3).tcl
+endef
+
+$(eval $(call eco2_stage,eco2_1_netlist,$(ECO2_FLOW)/eco2_0_start.stamp,eco2_netlist,--in $(ECO2_FLOW)/eco2_0_start.odb \
+	--in scripts/eco2_points.py --in $(FLOW_DIR)/synth/registers.tsv))
+$(eval $(call eco2_stage,eco2_2_global_route,$(ECO2_FLOW)/eco2_1_netlist.stamp,eco2_global_route,$(CONSTRAINTS) \
+	--in $(ECO2_FLOW)/eco2_1_netlist.odb --in $(ECO2_FLOW)/eco2_1_touched.txt --in tools/route_overflow.tcl \
+	--in tools/route_estimate.tcl))
+$(eval $(call eco2_stage,eco2_3_detail_route,$(ECO2_FLOW)/eco2_2_global_route.stamp,eco2_detail_route,$(CONSTRAINTS) \
+	--in $(ECO2_FLOW)/eco2_2_global_route.odb --in scripts/scale_spef.py))
+
+$(ECO2_FLOW)/gds.stamp: $(ECO2_FLOW)/eco2_3_detail_route.stamp FORCE
+	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(ECO2_FLOW)/final.def --log $(ECO2_FLOW)/gds.log \
+	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.gds
+
+.PHONY: eco2
+eco2: $(ECO2_FLOW)/eco2_3_detail_route.stamp $(ECO2_FLOW)/gds.stamp $(ECO2_DIR)/synth/synth.stamp
+
 # The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco
 ifeq ($(LAYOUT),release)
