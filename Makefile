@@ -248,8 +248,19 @@ $(ECO2_FLOW)/gds.stamp: $(ECO2_FLOW)/eco2_3_detail_route.stamp FORCE
 	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(ECO2_FLOW)/final.def --log $(ECO2_FLOW)/gds.log \
 	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.gds
 
-.PHONY: eco2
+.PHONY: eco2 eco2-tests eco2-compare
 eco2: $(ECO2_FLOW)/eco2_3_detail_route.stamp $(ECO2_FLOW)/gds.stamp $(ECO2_DIR)/synth/synth.stamp
+
+# ECO 2's point finder on ECO 1's routed netlist and on a copy that it must refuse, and the DEF comparison on
+# small DEFs
+eco2-tests: $(ECO_FLOW)/eco_5_detail_route.stamp
+	ECO2_NETLIST=$(ECO_FLOW)/final.v ECO2_REGISTERS=$(FLOW_DIR)/synth/registers.tsv \
+	    $(PYTHON) -m pytest -q tests/test_eco2_points.py tests/test_eco_def_diff.py
+
+# cells and nets of ECO 2 against ECO 1, failing on any cell that changed
+eco2-compare: $(ECO2_FLOW)/eco2_3_detail_route.stamp
+	@$(PYTHON) scripts/eco_def_diff.py $(ECO_FLOW)/final.def $(ECO2_FLOW)/final.def > $(ECO2_FLOW)/eco2_compare.txt; \
+	    status=$$?; cat $(ECO2_FLOW)/eco2_compare.txt; exit $$status
 
 # The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco
