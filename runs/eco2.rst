@@ -160,3 +160,153 @@ hold loses 0.08 ns.
 Every changed path keeps more than 0.25 ns, so we expect no repair and no
 spare ``buf_4`` or ``dlygate4sd3_1``. The slew at ``!limit[0]`` is about
 0.84 ns against the 1.2 ns limit.
+
+Result
+------
+
+``make eco THREADS=4`` built revision 1 with its spare cells and ECO 1 from
+a clean worktree in 5 minutes 23 seconds. ``make eco2 THREADS=4`` then ran
+the three ECO 2 stages and the GDS in 1 minute 29 seconds, and
+``make eco2-synth THREADS=4`` synthesized revision 3 whole in 13 seconds.
+The netlist stage chose what the prediction names, and the router needed no
+second pass::
+
+    eco2_netlist: decision takes 2 spares of group spare_g073, 151.4 um from its pins
+    eco2_netlist: 2 spare cells used, 3 pins rewired, 8 nets touched, 3 removed
+    eco2_global_route: 8 touched nets routed, overflow 0 tracks
+    eco2_detail_route: 0 antenna violations
+    eco2_detail_route: 0 router DRC violations
+
+The spares used, from ``eco2_spares.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cell
+     - Pins
+   * - ``spare_g073``
+     - ``xnor2_1_a``
+     - A on ``!limit[0]``, B on ``!weak[0]``, Y to the ``mux2``'s S
+   * - ``spare_g073``
+     - ``mux2_2``
+     - A0 on ``strong_log_q[0]``, A1 on ``!limit[0]``, X to the
+       ``a221oi``'s C1
+   * - ``spare_g073``
+     - ``tiehi_0`` (its net)
+     - now also drives the ``a221oi``'s A2
+
+``make eco2-compare`` compares the DEF of ECO 2 with ECO 1's. Both have
+409,824 components, and none changed master, placement status, place or
+orientation, so fill, decap and tie cells stand as they were. Twelve nets
+changed: the 8 touched, the 3 removed and one neighbour that the router
+moved by 1.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Predicted
+     - Measured
+   * - Spare cells used
+     - 2, in ``spare_g073``
+     - 2, in ``spare_g073``
+   * - Nets rerouted
+     - 11 by the change, at most 30
+     - 12 (DEF comparison)
+   * - Wire added, removed
+     - about 710 um, 120 um
+     - 670 um, 128 um
+   * - Antenna violations
+     - 0
+     - 0, none to repair
+   * - Router DRC violations
+     - 0
+     - 0
+
+The changed paths, from a timing session on each final database with its
+extracted parasitics and propagated clocks (setup at the slow corner, hold
+at the fast one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - ECO 1 (ns)
+     - ECO 2 (ns)
+     - Change (ns)
+   * - ``weak_censored`` D, setup
+     - 1.150
+     - 0.683
+     - -0.467
+   * - ``recover`` D, setup
+     - 1.243
+     - 0.776
+     - -0.467
+   * - worst path through the ``a221oi``'s C1, setup
+     - 1.419
+     - 0.683
+     - -0.736
+   * - ``recover``, ``weak_censored`` D, hold
+     - 0.262, 0.260
+     - 0.263, 0.260
+     - 0
+   * - ``s_axi_rdata[0]`` D, setup
+     - 0.445
+     - 0.600
+     - +0.155
+   * - ``s_axi_rdata[0]`` D, hold
+     - 0.276
+     - 0.222
+     - -0.054
+
+The prediction's ECO 1 column was read in a session that left the clocks
+ideal, which made each figure about 0.2 ns higher. The changes are what
+the prediction is about, and they came out smaller than predicted (-0.47
+against -0.61 ns on the decision's flip-flops). ``!limit[0]`` now has a slew
+of 0.77 ns at the slow corner, under the 1.2 ns limit. The whole layout's
+slack is that of ECO 1, because the worst paths lie elsewhere (the stage's
+report)::
+
+    slow setup 0.242   slow hold 0.146   fast setup 2.413   fast hold 0.055
+
+No repair was needed, so the spare ``buf_4`` and ``dlygate4sd3_1`` stay
+tied.
+
+Equivalence
+-----------
+
+``make equiv-layout LAYOUT=eco2 VERIFY_THREADS=4`` does not pass. The
+equivalence checker stops after 28 seconds with no answer (exit 2)::
+
+    diagnosis: registers without partner (none found): candidate spare_g000_sdfrbp_1, ... and 113 more
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
+    that has no partner
+
+The 118 spare flip-flops have no register in the RTL. With ``scan_en`` held
+at 0 each one reaches nothing but the next flip-flop's scan input, so they
+have no effect, but the checker pairs registers one to one and refuses
+them. ECO 1's layout on the same base (``LAYOUT=eco``) fails in the same
+way, so this comes from the spare stage and not from ECO 2. The checker's
+own setting for registers that nothing shows needs a proof from the reset,
+and that refuses this design, whose data registers have no reset (19,353 of
+19,492). Dropping the flip-flops' cell type leaves their outputs undriven,
+which the checker refuses too.
+
+The proof passes once the spare flip-flops are taken out of the netlist
+copy that the checker reads, with their outputs held at 0. On that copy of
+ECO 2's routed netlist the same job (paired registers, ``scan_en`` at 0)
+gave ``EQUIVALENT (exit 0)`` against revision 3, register by register, in
+8 minutes 32 seconds on 4 threads. ECO 1's routed netlist, with the same
+treatment, does not pass against revision 3 (exit 2 after 2 minutes 34
+seconds, ``data differs`` at a register), so the proof does see the change.
+That run was made by hand outside the make target, because the netlist copy
+is made by the tool scripts, which ECO 2 does not change.
+
+What is open
+------------
+
+- ``make equiv-layout LAYOUT=eco2`` and ``LAYOUT=eco`` need the spare
+  flip-flops taken out of the checker's netlist copy, as above.
+- Sign-off of ``lonato_rvr_eco2`` and the comparison of the two GDS below
+  Metal1 were not run here.
