@@ -283,10 +283,11 @@ equivalence checker stops after 28 seconds with no answer (exit 2)::
     Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
     that has no partner
 
-The 118 spare flip-flops have no register in the RTL. With ``scan_en`` held
-at 0 each one reaches nothing but the next flip-flop's scan input, so they
-have no effect, but the checker pairs registers one to one and refuses
-them. ECO 1's layout on the same base (``LAYOUT=eco``) fails in the same
+The spare flip-flops have no register in the RTL. In the checker's copy of
+the netlist 117 of the 118 reach the next flip-flop's scan input, directly
+or through a chain buffer, and the last one drove a scan output, which the
+job takes off. With ``scan_en`` held at 0 they have no effect, but the
+checker pairs registers one to one and lists the 117 without a partner. ECO 1's layout on the same base (``LAYOUT=eco``) fails in the same
 way, so this comes from the spare stage and not from ECO 2. The checker's
 own setting for registers that nothing shows needs a proof from the reset,
 and that refuses this design, whose data registers have no reset (19,353 of
