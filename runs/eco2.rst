@@ -273,6 +273,12 @@ report)::
 No repair was needed, so the spare ``buf_4`` and ``dlygate4sd3_1`` stay
 tied.
 
+Two of the project's own steps ran on the routed netlist.
+``make reset-sim LAYOUT=eco2`` passed, and its four-state testbench reads
+``ID`` as 0x52565203 after both resets. ``make scan-shift LAYOUT=eco2``
+passed on all eight chains with no wrong bit, so the rewired pins left the
+chains as they were.
+
 Equivalence
 -----------
 
