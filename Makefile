@@ -19,7 +19,7 @@ CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 
 .PHONY: all kit synth floorplan place image check signoff-early ties cts groute route gds final \
 	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table congestion-map tightenings views picture signoff \
-	reset-crossings FORCE
+	reset-crossings spares base-layers FORCE
 all: place image check
 
 # kit set-up
@@ -487,6 +487,20 @@ tightenings: $(ROUTED)
 	    grep FAIL build/tightenings/$$layout.log; \
 	done
 	$(PYTHON) scripts/kit_tightenings.py --def $(LAYOUT_DIR)/final.def --kit $(KIT)
+
+# Spare-cell groups of the final layout: every spare tied on revision 1 and ECO 1, and every site within reach
+# of a group; broken copies of the DEF first, which must be rejected. The proof's netlist copy leaves out spare
+# flip-flops only while nothing but the chains reads them, which its own test shows.
+SPARES_EXPECT := $(if $(filter eco2,$(LAYOUT)),any,tied)
+spares: $(ROUTED)
+	$(PYTHON) -m pytest -q tests/test_drop_spare_registers.py
+	$(PYTHON) scripts/spare_list.py --def $(LAYOUT_DIR)/final.def --kit $(KIT) --expect $(SPARES_EXPECT) \
+	    --self-test build/spares_bad/$(LAYOUT) --report $(LAYOUT_DIR)/spares.tsv
+
+# ECO 2's masks below Metal1 against ECO 1's, first on a copy with one cell moved, which must differ
+base-layers: $(ECO2_FLOW)/gds.stamp $(ECO_FLOW)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/compare_base_layers.py --self-test build/base_layers/moved_cell.gds \
+	    $(ECO_FLOW)/final.gds $(ECO2_FLOW)/final.gds
 
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
 feed-points: $(ROUTED)

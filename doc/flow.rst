@@ -54,10 +54,14 @@ Stages
      - Timing- and routability-driven placement at a density of 0.68.
        The pin-dense a22oi, nand4 and nor4 cells keep one free site
        beside them in this and every later placement step.
+   * - 6 spares
+     - ``spares.tcl``
+     - Groups of spare cells on a grid, fixed in place, for metal-only
+       changes (see Spare cells below).
    * - 7 scan stitch
      - ``scan_stitch.tcl``
      - Eight chains by location, chain 7 on ``clk_axi`` alone, none ending
-       on a synchronizer's first stage.
+       on a synchronizer's first stage. The spare flip-flops are on them.
    * - 8 detailed placement
      - ``detail_place.tcl``
      - Port buffers, design-rule repair (which builds the trees of
@@ -66,7 +70,8 @@ Stages
    * - 9 ties
      - ``ties.tcl``
      - One tie cell for every constant load, in place of the buffered
-       constant trees that repair had built.
+       constant trees that repair had built. The spare groups' ties are
+       left as they are.
    * - 10 clock tree
      - ``cts.tcl``
      - The ``clk`` and ``clk_axi`` trees, the SRAM clock taps 0.5 ns ahead
@@ -89,6 +94,71 @@ Stages
 
 Every stage with a repair prints a slack report (``*_slack.txt``), which
 ``make stage-table`` gathers with utilization, overflow and router DRC.
+
+Spare cells
+-----------
+
+The base layout carries spare cells so that a fix after tape-out can be
+made in metal alone. The spare stage runs after global placement, when
+the cells' rough places are known and before the scan chains, the ties and
+the clock tree are made. It reads the rows, the SRAMs and their halos from
+the database, places 118 groups and fixes them, and detailed placement
+then moves the functional cells out of their way.
+
+Each group holds 15 spares and their ties, in three rows 24.5 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells
+     - Why
+   * - ``inv_2``, ``inv_4``
+     - Polarity fixes, and a stronger inverter for a longer wire.
+   * - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
+     - Gating and enabling a signal, the commonest late fixes.
+   * - ``a21oi_2``, ``o21ai_1``
+     - A term added to an existing condition in one cell.
+   * - two ``xnor2_1``
+     - Comparisons, which take one per bit.
+   * - ``mux2_2``
+     - Choosing between an old and a new value.
+   * - ``buf_4``
+     - Driving a long new wire.
+   * - ``dlygate4sd3_1``
+     - Hold repair on a changed path.
+   * - ``sdfrbp_1``
+     - A new register with reset, already clocked and on a scan chain.
+   * - four ``tielo``, one ``tiehi``
+     - Every spare input is tied low through the group's own ties, at
+       most eight pins to a tie as the library's fanout limit allows. The
+       flip-flop's ``RESET_B`` is tied high.
+
+The groups sit on a staggered grid. Its rows are at most 170 um apart and
+pass along the edges of each SRAM strip, so that the sites next to the
+strips have groups beside them, and the groups are 300 um apart along a
+row, the rows offset by half of that. On open rows this keeps every site
+within 155 um of a group's centre (Manhattan). A grid point that falls on
+an SRAM or its halo moves to the nearest free rows, and the stage then
+adds a group wherever a site is still more than 188 um from one, which
+took 10 groups at the core's corners and the strips' ends. The worst site
+is 167 um from a group, against the 200 um that a metal-only fix should
+have to reach. ``make spares`` measures it again on each final layout.
+
+Logic spares have open outputs. The spare flip-flop takes the clock of
+the flip-flops around its group, so 7 groups in the register block's
+region take ``clk_axi`` and the others ``clk``, always from the ungated
+root net, so the tree gives each a leaf of its own. Its ``D`` is tied low,
+its scan enable is the nearest flip-flop's leaf of the ``scan_en`` tree,
+and the scan stage puts it on the nearest chain of its clock. Scan then
+tests it like any other register, and a fix that uses it finds it clocked
+and testable.
+
+The groups add 2,242 cells and 31,900 um2, 1.1% of the cell area. The
+``cells`` limit counts the synthesized netlist, which they do not change.
+The tie stage gives every functional constant load a tie of its own, which
+would split the spare ties too, so it marks them untouchable while it
+works and checks afterwards that each still drives what it drove.
 
 Kit set-up
 ----------

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The kit set-up's tightenings as seen in a routed DEF.
 
-- delay cells stand only where hold repair put them (named hold*, or port and repair buffers it resized);
+- delay cells stand only where hold repair put them (named hold*, or port and repair buffers it resized), or as
+  the spare groups' own (spare_gNNN_dlygate4sd3_1);
 - every clock net is driven by a clock buffer, a clock inverter, a clock gate, an SRAM tap buffer or a port;
 - nothing is drawn on TopMetal2, signal or supply;
 - the tightened Liberty files carry no transition limit above 1.2 ns.
@@ -78,10 +79,10 @@ def main():
     delay = [name for name, master in masters.items() if any(p.match(master) for p in delay_patterns)]
     prefixes = {}
     for name in delay:
-        prefix = re.sub(r"\d+$", "", name.split(".")[-1])
+        prefix = "spare" if re.fullmatch(r"spare_g\d{3}_dlygate4sd3_1", name) else re.sub(r"\d+$", "", name.split(".")[-1])
         prefixes[prefix] = prefixes.get(prefix, 0) + 1
     print(f"delay cells: {len(delay)}, by name: " + ", ".join(f"{p}* {n}" for p, n in sorted(prefixes.items())))
-    stray = {p: n for p, n in prefixes.items() if p not in ("hold", "input", "rebuffer")}
+    stray = {p: n for p, n in prefixes.items() if p not in ("hold", "input", "rebuffer", "spare")}
     if stray:
         print(f"kit_tightenings: FAIL delay cells not placed or resized by hold repair: {stray}")
         failures += 1

@@ -23,39 +23,47 @@ report() {
     done
 }
 
-# release 1.0's layout, the start of ECO 1, beside the ECO's function checks
+# revision 1's layout with its spare cells, ECO 1 on it and ECO 2 on that, beside revision 3's function checks
 step model python3 -m pytest -q tests/test_model.py
 step eco_sources make eco-sources
-report model eco_sources
-step function signoff run signoff/lonato_rvr_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci &
+step eco2_sources make eco2-sources
+report model eco_sources eco2_sources
+step function signoff run signoff/lonato_rvr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci &
 {
     step route make route THREADS=8
     step eco make eco-route THREADS=8
+    step eco2 make eco2 THREADS=8
 } &
 {
     step eco_model make eco-model-tests
+    step eco2_model make eco2-model-tests
     step eco_formal make eco-formal
 } &
 wait
-report route eco eco_model eco_formal function
+report route eco eco2 eco_model eco2_model eco_formal function
 
-# the ECO's routed netlist proved against the patched RTL, beside the other checks
-step equiv_layout make equiv-layout LAYOUT=eco VERIFY_THREADS=8 &
+# ECO 2's routed netlist proved against revision 3's RTL, beside the other checks
+step equiv_layout make equiv-layout LAYOUT=eco2 VERIFY_THREADS=8 &
 {
-    step flow_results python3 scripts/check_flow_results.py --name lonato_rvr_eco1 \
-        --slack build/eco/flow/eco_5_detail_route_slack.txt --drc build/eco/flow/eco_5_detail_route_drc.rpt
+    step flow_results python3 scripts/check_flow_results.py --name lonato_rvr_eco2 \
+        --slack build/eco2/flow/eco2_3_detail_route_slack.txt --drc build/eco2/flow/eco2_3_detail_route_drc.rpt
     step floorplan make check LAYOUT=release
-    step floorplan_eco make check LAYOUT=eco
-    step reset_crossings make reset-crossings LAYOUT=eco
+    step floorplan_eco2 make check LAYOUT=eco2
+    step spares make spares LAYOUT=release
+    step spares_eco make spares LAYOUT=eco
+    step spares_eco2 make spares LAYOUT=eco2
+    step base_layers make base-layers
+    step reset_crossings make reset-crossings LAYOUT=eco2
     step early make signoff-early
-    step scan_shift make scan-shift LAYOUT=eco
-    step reset_sim make reset-sim LAYOUT=eco
+    step scan_shift make scan-shift LAYOUT=eco2
+    step reset_sim make reset-sim LAYOUT=eco2
     step mutant_proofs make mutant-proofs
 } &
 wait
-report flow_results floorplan floorplan_eco reset_crossings early scan_shift reset_sim mutant_proofs equiv_layout
+report flow_results floorplan floorplan_eco2 spares spares_eco spares_eco2 base_layers reset_crossings early scan_shift \
+    reset_sim mutant_proofs equiv_layout
 
 passed=$(grep -l '^passed' build/ci/*.result | wc -l)
 failed=$(grep -l '^FAILED' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
