@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with the RTL, with gatesyn's reference and eqcheck
 # usage: tools/equiv.sh [--scan] RUN_DIR NETLIST STAGES
-# --scan takes scan_out off both designs and holds scan_en at 0, for a netlist with stitched chains.
+# --scan takes scan_out off both designs and holds scan_en at 0, for a netlist with stitched chains, and takes out
+# the spare flip-flops that nothing but the chains reads.
 # RTL_LIST names the RTL's file list (default rtl/files.f), such as an ECO's patched copy.
 set -euo pipefail
 
@@ -43,6 +44,8 @@ reference_options=()
 if [ "$scan" -eq 1 ]; then
     reference_options=(--remove-port scan_out)
     python3 "$root/scripts/drop_output.py" "$netlist" scan_out -o in/net.v
+    # eqcheck pairs registers one to one, so spare flip-flops that only the scan path reads are taken out
+    python3 "$root/scripts/drop_spare_registers.py" in/net.v -o in/net.v
 else
     cp "$netlist" in/net.v
 fi
