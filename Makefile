@@ -338,10 +338,10 @@ margins: $(ROUTED)
 	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 
-# Hand-off views in build/views, written from the routed layout of LAYOUT, each checked after its check has
+# Hand-off views in build/views, written from ECO 2's routed layout, each checked after its check has
 # been seen to reject a broken copy
-# Release 1.0's views, from LAYOUT=release, go to build/release_views.
-VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,build/views)
+# Revision 1's views, from LAYOUT=release, go to build/release_views, and ECO 1's to build/eco1_views.
+VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,$(if $(filter eco,$(LAYOUT)),build/eco1_views,build/views))
 VIEW_LOGS := $(VIEWS)_logs
 VIEW_BAD := $(VIEWS)_bad
 VIEW_CORNERS := slow typ fast

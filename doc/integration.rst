@@ -67,6 +67,73 @@ Eight chains run from ``scan_in[7:0]`` on the west edge to
 chains 0 to 6 by ``clk``. In use, ``scan_en`` and ``test_mode`` are tied
 low.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the base layers carry 118 groups of spare cells, so that a
+fix after tape-out can be made in metal alone. The groups lie on a
+staggered grid about 300 um apart along rows at most 170 um apart, with
+rows of groups along each SRAM strip's edges, and every standard-cell site
+is within 167 um (Manhattan) of a group's centre. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Connection in the base
+   * - ``inv_2``, ``inv_4``, ``nand2_2``, ``nor2_2``, ``and2_2``,
+       ``or2_2``, ``a21oi_2``, ``o21ai_1``, ``mux2_2``, ``buf_4``,
+       ``dlygate4sd3_1``
+     - one each
+     - inputs tied low, output open
+   * - ``xnor2_1``
+     - two
+     - inputs tied low, output open
+   * - ``sdfrbp_1``
+     - one
+     - ``D`` tied low, ``RESET_B`` tied high, clocked from an ungated leaf
+       of ``clk`` (``clk_axi`` in the register block's region, 7 groups),
+       on the nearest scan chain of its clock
+   * - ``tielo``, ``tiehi``
+     - four, one
+     - the group's own ties, at most eight pins each
+
+Instances are named ``spare_gNNN_<cell>`` (the two comparators
+``xnor2_1_a`` and ``xnor2_1_b``), their ties ``spare_gNNN_tielo_K`` and
+``spare_gNNN_tiehi_0``. ``make spares`` lists every group with its place,
+every spare as tied or used with its nets, and the largest distance from a
+site to a group, from the final DEF of the layout that ``LAYOUT`` names.
+
+A metal-only change is made on a copy of the routed database, as ECO 2
+does it (``flow/eco2_*.tcl``):
+
+1. Find the points to change by function in the layout's netlist, never by
+   name, and choose spares of the nearest groups. Predict the spares, the
+   nets to reroute, the added wire and the slack of the changed paths
+   before the layout run.
+2. Take each chosen spare's inputs off its group's ties and connect them
+   and its output into the new logic. A pin of a functional cell may move
+   to another net. No cell is added, removed, moved or resized, and fill,
+   decap and tie cells stay. A tie left without loads stays in place.
+3. Reroute only the touched nets, incrementally, first globally and then in
+   detail. Antennas are cured by layer changes, since no diode can be
+   added. Setup and hold are repaired with spares only, a ``buf_4`` for a
+   long wire and the ``dlygate4sd3_1`` for hold.
+4. Prove the routed netlist equal to the new RTL. The spare flip-flops that
+   only the scan chains read are left out of the proof's copy of the
+   netlist; one taken into use stays in it.
+5. Compare the new GDS with the old below Metal1 (``make base-layers``),
+   which must find no difference, and run the whole sign-off with
+   ``keep = ["base_layers", "pins", "pin_order", "outline"]``.
+
+A spare flip-flop that is taken into use keeps its scan connection, so the
+chain it sits on still shifts, and its reset can be moved from the tie to
+the nearest reset net of its clock. The groups' ``buf_4`` and the other
+cells are enough for a fix of a few gates at each place. A wider change,
+such as a new comparison of many bits, may need cells of several groups.
+
 Pins
 ----
 
