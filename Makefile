@@ -525,7 +525,7 @@ stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
 SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing spares scan-shift \
 	reset-sim reset-crossings tightenings views equiv
 RELEASE_ONLY_STEPS := stage-table congestion-map
-ECO2_ONLY_STEPS := base-layers
+ECO2_ONLY_STEPS := base-layers eco2-compare eco2-tests
 MEASURED_SIGNOFF = $(PYTHON) scripts/measure_run.py --record build/$(2).measure --label $(1) -- \
 	signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS) --out build/$(2)
 

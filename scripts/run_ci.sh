@@ -53,6 +53,8 @@ step equiv_layout make equiv-layout LAYOUT=eco2 VERIFY_THREADS=8 &
     step spares_eco make spares LAYOUT=eco
     step spares_eco2 make spares LAYOUT=eco2
     step base_layers make base-layers
+    step eco2_compare make eco2-compare
+    step eco2_tests make eco2-tests
     step reset_crossings make reset-crossings LAYOUT=eco2
     step early make signoff-early
     step scan_shift make scan-shift LAYOUT=eco2
@@ -60,10 +62,10 @@ step equiv_layout make equiv-layout LAYOUT=eco2 VERIFY_THREADS=8 &
     step mutant_proofs make mutant-proofs
 } &
 wait
-report flow_results floorplan floorplan_eco2 spares spares_eco spares_eco2 base_layers reset_crossings early scan_shift \
-    reset_sim mutant_proofs equiv_layout
+report flow_results floorplan floorplan_eco2 spares spares_eco spares_eco2 base_layers eco2_compare eco2_tests \
+    reset_crossings early scan_shift reset_sim mutant_proofs equiv_layout
 
 passed=$(grep -l '^passed' build/ci/*.result | wc -l)
 failed=$(grep -l '^FAILED' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
