@@ -10,12 +10,14 @@ foreach file $::env(ADDED) {
     lappend names {*}[split [string trim [read $channel]] \n]
     close $channel
 }
+# A later repair stage may take out a cell that an earlier stage added.
 set groups [dict create counter {} register_logic {} buffers {}]
+set gone {}
 foreach name $names {
     set cell [get_cells -quiet [string map {\\ {}} $name]]
     if {$cell eq {}} {
-        puts "eco_paths: FAIL no cell $name"
-        exit 1
+        lappend gone $name
+        continue
     }
     if {[string match u_censored.* $name]} {
         dict lappend groups counter $cell
@@ -24,6 +26,14 @@ foreach name $names {
     } else {
         dict lappend groups buffers $cell
     }
+}
+
+if {[llength $gone]} {
+    puts "eco_paths: [llength $gone] listed cells are no longer in the layout: [join $gone {, }]"
+}
+if {[llength $gone] == [llength $names]} {
+    puts "eco_paths: FAIL none of the listed cells is in the layout"
+    exit 1
 }
 
 # The path's own check; the clock and repair buffers are reached through their flip-flops.
