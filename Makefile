@@ -499,6 +499,7 @@ spares: $(ROUTED)
 
 # ECO 2's masks below Metal1 against ECO 1's, first on a copy with one cell moved, which must differ
 base-layers: $(ECO2_FLOW)/gds.stamp $(ECO_FLOW)/gds.stamp
+	@mkdir -p build/base_layers
 	$(KLAYOUT_PYTHON) scripts/compare_base_layers.py --self-test build/base_layers/moved_cell.gds \
 	    $(ECO_FLOW)/final.gds $(ECO2_FLOW)/final.gds
 
