@@ -263,3 +263,101 @@ and of ``make ci`` and ``make signoff`` on the ECO's layout.
        k-induction, run in CI.
      - ``make eco-formal`` (CI ``eco_formal``), which also requires the same
        properties to fail on a copy that wraps
+
+Review of spare cells and ECO 2
+-------------------------------
+
+The plan for spare cells and the metal-only ECO 2 (revision 3) had the same
+review before work began. Rows S1 to S9 are its findings. The runs named
+here are those of ``make signoff`` on the three layouts (revision 1 with
+spares, ECO 1 and ECO 2) and of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops on ``clk`` stitched into the nearest chain land in
+       the ``clk_axi`` chain in the register block's region. The chain then
+       mixes clocks without a lockup latch, and no spare can serve a fix in
+       the register block.
+     - serious
+     - Each spare flip-flop takes the clock that most flip-flops around its
+       group take, from the ungated root net, and the scan stage puts it on
+       a chain of that clock. 7 groups take ``clk_axi``.
+     - ``make check`` (chains by clock, every scan register on a chain) on
+       all three layouts; ``make scan-shift`` through every chain;
+       sign-off timing in ``shift``; ``make spares`` requires each spare
+       flip-flop's clock, scan enable and chain
+   * - S2
+     - Three whole sign-off runs of a level above the size that is said to
+       fit the machine; one release run of release 1.2 ran out of memory
+       beside another job.
+     - serious
+     - The three sign-off runs go one after another in ``make signoff``,
+       each beside the project's measurements of the layout before it, and
+       each records its wall time and peak memory
+       (``scripts/measure_run.py``).
+     - the release run of release 1.3 (``runs/release-1.3.rst``)
+   * - S3
+     - The boundary change needs an 18-bit equality, about 18 xnor2 and a
+       tree, spread over many groups and long wires.
+     - minor
+     - Two xnor2 per group, and a prediction before the layout run. The
+       comparison turned out to be one carry-save sum in the netlist, so
+       the change moves only its bit-0 carry: one xnor2 and one mux2 of
+       one group (``runs/eco2.rst``).
+     - ECO 2 record, prediction against result; sign-off timing of ECO 2;
+       ``equiv`` of ECO 2's routed netlist with the revision-3 RTL
+   * - S4
+     - A grid point on a macro leaves sites beside the SRAM strips about
+       280 um from a group.
+     - minor
+     - Grid rows run along each strip's edges, points on a macro move to
+       the nearest free rows, and the stage adds groups where a site is
+       still over 188 um away.
+     - ``make spares`` (largest distance, 167 um on all three layouts, and
+       a copy without the decisive group that must fail)
+   * - S5
+     - About 24 tied pins a group; the tie stage's one-tie-a-load rule
+       could split them into about 2,600 ties.
+     - minor
+     - Each group has its own four low and one high tie, eight pins at
+       most on each, and the tie stage keeps them untouched and checks
+       them afterwards.
+     - ``make spares`` (cells and ties per group, ties over eight pins
+       fail); sign-off ``electrical``
+   * - S6
+     - Nothing checked that ECO 1 uses no spare, since its ``[frozen]``
+       keeps only the placement.
+     - minor
+     - The spare listing reports each spare as tied or used, and fails on
+       a used one on revision 1's and ECO 1's layouts.
+     - ``make spares`` on ECO 1's layout (and on a copy with one spare
+       input moved, which must fail)
+   * - S7
+     - ``equiv`` compares with the resynthesized RTL, so ECO 2 needs
+       revision 3 synthesized whole.
+     - minor
+     - ``make eco2-synth`` synthesizes the revision-3 RTL as ECO 2's
+       ``files.synth``.
+     - sign-off ``equiv`` and ``rtl`` on ECO 2; ``make equiv`` on ECO 2
+   * - S8
+     - ``base_layers`` reads the database, not the masks.
+     - minor
+     - ``make base-layers`` compares ECO 2's GDS with ECO 1's on every
+       layer below Metal1 and on the placed base cells.
+     - ``make base-layers`` in ``make signoff`` and CI, after a copy with
+       one cell moved by a site has been seen to fail
+   * - S9
+     - The plan's early floorplan figures are older than the frozen
+       outline, and release 1.2 was not defined in the plan.
+     - minor
+     - Release 1.2 is defined in the plan; the specification carries the
+       frozen outline's figures.
+     - none needed

@@ -145,13 +145,13 @@ AXI4-Lite on the north edge east of the north strip. The abstract view
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views`` from the routed
-layout of release 1.2 (ECO 1, revision 2), rebuilding the layout first
-where its inputs changed, and then checks each of them. The port figures
-below come from those views. Views of revision 1 are written into
-``build/release_views`` by ``make views LAYOUT=release`` (the rebuilt
-revision-1 layout), or from a checkout of eb0b469 (release 1.0's), and are
-checked the same way; release 1.0's figures in these notes are those of
+``make views LAYOUT=eco2`` writes the views below into ``build/views``
+from the routed layout of release 1.3 (ECO 2, revision 3), rebuilding the
+layout first where its inputs changed, and then checks each of them. The
+port figures below come from those views. Views of revision 1 are written
+into ``build/release_views`` by ``make views LAYOUT=release`` and those of
+ECO 1 into ``build/eco1_views`` by ``make views``, or from a checkout of an
+earlier release, and are checked the same way; release 1.0's figures in these notes are those of
 the layout of commit 8463e85, which eb0b469 builds byte for byte. All
 releases have the same pins, outline and abstract.
 
@@ -279,21 +279,18 @@ their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
 The chip should time its reset wires with these figures instead of the
 model arcs.
 
-The port figures of the flat layout of release 1.2 at zero port delay and
-without clock uncertainty are given below in ns, as ``python3
+The port figures of the flat layout of release 1.3 (ECO 2) at zero port
+delay and without clock uncertainty are given below in ns, as ``python3
 scripts/port_table.py build/views_logs`` writes them from the port timing
-of ``make views``. Against release 1.1 the largest setup of the ``smp_``
-inputs grew by 184, 98 and 54 ps at the slow, typical and fast corners
-(0.640 ns at the slow corner, on ``smp_tag[3]``), the largest ``s_axi_``
-setup by 107, 61 and 33 ps, and ``smp_ready``'s clock-to-output fell by up
-to 56 ps. The global-route stage, whose repair changed, is the only stage
-that built these cones differently. Every other figure moved by 11 ps or
-less. Against release 1.0 the ECO moved a few of them by up to
-49 ps: the counter reads ``mom_valid``, ``mom_ready`` and bit 107 of the
-moment beat, and the register block's new logic reads the address inputs.
-For each group the setup and hold are the largest over its inputs, the
-late clock-to-output the largest over its outputs and the early one the
-smallest.
+of ``make views``. Against release 1.2 the spare groups moved some of the
+port logic, and the slow-corner figures moved by -567 to +641 ps: the
+largest setup of the ``smp_`` inputs fell by 185 ps and of the ``s_axi_``
+inputs by 567 ps, ``smp_ready``'s late clock-to-output grew by 641 ps
+(3.836 ns, where its flip-flop now reaches the port through a buffered net
+of 0.19 pF), and that of the ``mom_`` and ``s_axi_`` outputs by 242 and
+163 ps. Sign-off's port budgets hold for every port at every corner. For
+each group the setup and hold are the largest over its inputs, the late clock-to-output the largest
+over its outputs and the early one the smallest.
 
 .. list-table::
    :header-rows: 1
@@ -306,34 +303,34 @@ smallest.
      - fast
    * - ``smp_`` inputs
      - setup / hold
-     - 0.640 / 0.943
-     - 0.268 / 0.611
-     - 0.088 / 0.426
+     - 0.455 / 1.213
+     - 0.211 / 0.771
+     - 0.089 / 0.515
    * - ``mom_ready``
      - setup / hold
-     - 1.158 / 0.937
-     - 0.670 / 0.617
-     - 0.397 / 0.434
+     - 0.981 / 0.951
+     - 0.560 / 0.624
+     - 0.324 / 0.435
    * - ``s_axi_`` inputs
      - setup / hold
-     - 3.046 / 1.148
-     - 1.788 / 0.730
-     - 1.089 / 0.492
+     - 2.479 / 1.065
+     - 1.463 / 0.677
+     - 0.889 / 0.471
    * - ``smp_ready``
      - clock-to-output, late / early
-     - 3.195 / 2.862
-     - 1.990 / 1.780
-     - 1.310 / 1.179
+     - 3.836 / 3.310
+     - 2.351 / 2.014
+     - 1.509 / 1.304
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.433 / 1.950
-     - 1.545 / 1.247
-     - 1.038 / 0.848
+     - 2.675 / 2.157
+     - 1.675 / 1.360
+     - 1.107 / 0.908
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.308 / 2.097
-     - 2.014 / 1.312
-     - 1.294 / 0.879
+     - 3.471 / 2.127
+     - 2.100 / 1.328
+     - 1.340 / 0.886
 
 Checks
 ~~~~~~

@@ -282,38 +282,53 @@ chains as they were.
 Equivalence
 -----------
 
-``make equiv-layout LAYOUT=eco2 VERIFY_THREADS=4`` does not pass. The
-equivalence checker stops after 28 seconds with no answer (exit 2)::
+The first ``make equiv-layout LAYOUT=eco2`` stopped after 28 seconds with
+no answer (exit 2)::
 
     diagnosis: registers without partner (none found): candidate spare_g000_sdfrbp_1, ... and 113 more
     Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
     that has no partner
 
-The spare flip-flops have no register in the RTL. In the checker's copy of
-the netlist 117 of the 118 reach the next flip-flop's scan input, directly
-or through a chain buffer, and the last one drove a scan output, which the
-job takes off. With ``scan_en`` held at 0 they have no effect, but the
-checker pairs registers one to one and lists the 117 without a partner. ECO 1's layout on the same base (``LAYOUT=eco``) fails in the same
-way, so this comes from the spare stage and not from ECO 2. The checker's
-own setting for registers that nothing shows needs a proof from the reset,
-and that refuses this design, whose data registers have no reset (19,353 of
-19,492). Dropping the flip-flops' cell type leaves their outputs undriven,
-which the checker refuses too.
+The spare flip-flops have no register in the RTL. Each reaches only the
+next flip-flop's scan input, directly or through the chain's buffers, or a
+scan output, which the proof takes off. With ``scan_en`` held at 0 they
+have no effect, but the checker pairs registers one to one. ECO 1's layout
+on the same base failed in the same way, so this comes from the spare
+stage. The checker's own setting for registers that nothing reads needs a
+proof from the reset, which this design refuses (19,353 of its 19,492
+registers have no reset), and dropping the flip-flops' cell type leaves
+their outputs undriven, which it refuses too.
 
-The proof passes once the spare flip-flops are taken out of the netlist
-copy that the checker reads, with their outputs held at 0. On that copy of
-ECO 2's routed netlist the same job (paired registers, ``scan_en`` at 0)
-gave ``EQUIVALENT (exit 0)`` against revision 3, register by register, in
-8 minutes 32 seconds on 4 threads. ECO 1's routed netlist, with the same
-treatment, does not pass against revision 3 (exit 2 after 2 minutes 34
-seconds, ``data differs`` at a register), so the proof does see the change.
-That run was made by hand outside the make target, because the netlist copy
-is made by the tool scripts, which ECO 2 does not change.
+So the proof's netlist copy now leaves out each spare flip-flop that
+reaches nothing but scan data pins, and holds its output at 0
+(``scripts/drop_spare_registers.py``, whose test keeps a spare flip-flop
+that reaches other logic). With it, ``make equiv-layout LAYOUT=eco2
+VERIFY_THREADS=8`` proved ECO 2's routed netlist equal to revision 3,
+register by register, with 118 spare flip-flops taken out::
 
-What is open
-------------
+    drop_spare_registers: 118 spare flip-flops taken out, 0 in use kept
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by
+    register, assuming inputs held at constants: scan_en=0; control_rule: off ...
+    equiv: .../build/eco2/verify/final.v, 436 s, exit 0
 
-- ``make equiv-layout LAYOUT=eco2`` and ``LAYOUT=eco`` need the spare
-  flip-flops taken out of the checker's netlist copy, as above.
-- Sign-off of ``lonato_rvr_eco2`` and the comparison of the two GDS below
-  Metal1 were not run here.
+The same treatment of ECO 1's routed netlist, run against revision 3 in a
+scratch folder, gave no proof (exit 2 after 2 minutes 34 seconds, ``data
+differs`` at a register), so the proof sees the change.
+
+Masks below Metal1
+------------------
+
+``make base-layers`` compares ECO 2's GDS with ECO 1's on every layer
+below Metal1, by hierarchical XOR, and the placed cells of the top cell.
+It first moves one cell by a site in a copy, which must differ::
+
+    compare_base_layers: self-test rejected: base layers differ (1/0 Activ.drawing (4 shapes ...); 5/0 GatPoly.drawing (89 ...);
+                         6/0 Cont.drawing (230 ...); 14/0 pSD.drawing (1 ...)), 2 cell placements differ
+    compare_base_layers: 1/0      Activ.drawing               6979689      6979689        0  0/0, 0 differ
+    compare_base_layers: 6/0      Cont.drawing               18789161     18789161        0  0/0, 0 differ
+    compare_base_layers: base cell placements 409824 and 409824, 0 only in the first, 0 only in the second
+    compare_base_layers: PASS base layers and base cell placements of build/eco2/flow/final.gds equal those of build/eco/flow/final.gds
+
+Ten layers were compared (Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell,
+TEXT, Recog.diode and prBoundary) in under two minutes, and every one is
+equal, so ECO 2 needs new masks for Metal1 and above only.
