@@ -173,11 +173,6 @@ eco-picture: $(ECO_FLOW)/eco_5_detail_route.stamp
 	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=runs/eco1-cells.png \
 	    ADDED="$(ECO_ADDED)" $(OPENROAD) -gui -no_init flow/eco_image.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
 
-# the README's picture of the routed layout of release 1.1 (the ECO's), at 4 um a pixel
-picture: $(ECO_FLOW)/eco_5_detail_route.stamp
-	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_FLOW)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
-	    $(OPENROAD) -exit -no_init flow/image.tcl > $(ECO_FLOW)/picture.log 2>&1
-
 # worst paths through the new cells, in both modes at the slow and the fast corner
 ECO_ADDED = $(ECO_FLOW)/eco_1_added.txt $(ECO_FLOW)/eco_3_added.txt $(ECO_FLOW)/eco_4_added.txt
 eco-paths: $(ECO_FLOW)/eco_5_detail_route.stamp
@@ -193,7 +188,7 @@ eco-rewired: $(ECO_FLOW)/eco_5_detail_route.stamp
 	$(PYTHON) scripts/eco_rewired.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def > $(ECO_FLOW)/eco_rewired.txt
 	tail -1 $(ECO_FLOW)/eco_rewired.txt
 
-.PHONY: eco eco-route eco-picture eco-paths eco-rewired
+.PHONY: eco eco-route eco-picture eco-paths eco-rewired picture spares-picture
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
@@ -261,6 +256,18 @@ eco2-tests: $(ECO_FLOW)/eco_5_detail_route.stamp
 eco2-compare: $(ECO2_FLOW)/eco2_3_detail_route.stamp
 	@$(PYTHON) scripts/eco_def_diff.py $(ECO_FLOW)/final.def $(ECO2_FLOW)/final.def > $(ECO2_FLOW)/eco2_compare.txt; \
 	    status=$$?; cat $(ECO2_FLOW)/eco2_compare.txt; exit $$status
+
+# the README's picture of the routed layout of release 1.3 (ECO 2's), at 4 um a pixel
+picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO2_FLOW)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
+	    $(OPENROAD) -exit -no_init flow/image.tcl > $(ECO2_FLOW)/picture.log 2>&1
+
+# the spare groups of ECO 2's layout, with the spares that ECO 2 used in a colour of their own
+spares-picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
+	$(MAKE) --no-print-directory spares LAYOUT=eco2
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO2_FLOW)/final.def USED=$(ECO2_FLOW)/spares.tsv PICTURE=runs/spares.png \
+	    $(OPENROAD) -gui -no_init flow/spares_image.tcl > $(ECO2_FLOW)/spares_picture.log 2>&1
+	grep '^spares_image' $(ECO2_FLOW)/spares_picture.log
 
 # The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco

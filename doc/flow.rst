@@ -485,3 +485,44 @@ extraction and its sign-off run. Its global route reads setup 0.126 ns
 more optimistic than sign-off, inside the 0.35 ns margin, and hold at the
 fast corner 0.061 ns more optimistic, inside the 0.1 ns margin (release
 1.1: 0.201 and 0.060 ns).
+
+ECO 2
+-----
+
+Revision 3 is made in metal alone on a copy of ECO 1's routed database.
+``make eco2`` applies revision 3's patches in ``eco/rev3`` after revision
+2's, synthesizes the result once as the proofs' reference, and runs three
+stages in ``build/eco2/flow``. No stage adds, removes, moves or resizes a
+cell, and the detailed-route stage fails if the cell count changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stage
+     - Script
+     - What it does
+   * - netlist
+     - ``eco2_netlist.tcl``
+     - Runs ``scripts/eco2_points.py`` on the layout's netlist, which finds
+       the decision's comparison and the ``ID`` read data by function and
+       proves the planned change on their cones, then takes the chosen
+       spares of the nearest group off their ties and rewires them and the
+       few functional pins the plan names. Outputs left without loads lose
+       their nets.
+   * - global route
+     - ``eco2_global_route.tcl``
+     - Routes the touched nets incrementally with every other net as it
+       was. There is no repair, since any repair would add or resize cells.
+   * - detailed route
+     - ``eco2_detail_route.tcl``
+     - Routes in detail from the old wires. An antenna would be cured by
+       jumpers to a higher layer only, never a diode. Writes the final
+       database, netlist and parasitics.
+
+The sign-off configuration ``signoff/lonato_rvr_eco2.toml`` keeps the base
+layers, pins, pin order and outline of ECO 1's routed DEF, and its goals
+allow no cell added, removed, moved or resized and 30 nets rerouted, the
+prediction of ``runs/eco2.rst``. ``make base-layers`` holds the masks
+below Metal1 to ECO 1's GDS, and ``make spares LAYOUT=eco2`` lists the
+spares taken into use.
