@@ -199,3 +199,39 @@ routed layout.
      - 2,970,429 um2 of cells (ECO)
      - SIGNOFF PASS of both, 30 and 31 checks, nothing open; every own
        measurement passes, RC correlation 2.26%; release 1.2
+   * - ``spares.rst``
+     - 51c26fc (revision 1 rebuilt with spare groups, ECO 1 on it)
+     - ``make eco``, sign-off ``--record`` of the figures that moved
+     - +0.312
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 68.8%, 3,017,860 um2 of cells (revision 1)
+     - 118 spare groups, every site within 167 um of one, every spare
+       tied; ECO 1 again with 0 start cells moved, 142 added and 262 nets
+       rerouted
+   * - ``eco2.rst``
+     - 51c26fc (ECO 2 on ECO 1's routed layout)
+     - ``make eco2``, equivalence, mask comparison, sign-off ``--record``
+       but ``drc``
+     - +0.312
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 3,020,160 um2 of cells, no cell changed
+     - 2 spare cells used and 12 nets rerouted, as predicted; proved
+       equal to revision 3; equal to ECO 1 below Metal1
+   * - ``release-1.3.rst``
+     - 51c26fc (all three layouts)
+     - clean checkout, ``make signoff``, release run of the three layouts
+       one after another
+     - +0.312
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 3,020,158 um2 of cells (ECO 2)
+     - SIGNOFF PASS of all three, 30, 31 and 31 checks, nothing open;
+       every own measurement passes; release 1.3

@@ -283,11 +283,8 @@ Equivalence
 -----------
 
 The first ``make equiv-layout LAYOUT=eco2`` stopped after 28 seconds with
-no answer (exit 2)::
-
-    diagnosis: registers without partner (none found): candidate spare_g000_sdfrbp_1, ... and 113 more
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
-    that has no partner
+no answer (exit 2). The equivalence checker listed 117 spare flip-flops as
+registers without a partner (``spare_g000_sdfrbp_1`` and 116 more).
 
 The spare flip-flops have no register in the RTL. Each reaches only the
 next flip-flop's scan input, directly or through the chain's buffers, or a
@@ -304,16 +301,15 @@ reaches nothing but scan data pins, and holds its output at 0
 (``scripts/drop_spare_registers.py``, whose test keeps a spare flip-flop
 that reaches other logic). With it, ``make equiv-layout LAYOUT=eco2
 VERIFY_THREADS=8`` proved ECO 2's routed netlist equal to revision 3,
-register by register, with 118 spare flip-flops taken out::
+register by register, with ``scan_en`` held at 0 and 118 spare flip-flops
+taken out::
 
     drop_spare_registers: 118 spare flip-flops taken out, 0 in use kept
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by
-    register, assuming inputs held at constants: scan_en=0; control_rule: off ...
     equiv: .../build/eco2/verify/final.v, 436 s, exit 0
 
 The same treatment of ECO 1's routed netlist, run against revision 3 in a
-scratch folder, gave no proof (exit 2 after 2 minutes 34 seconds, ``data
-differs`` at a register), so the proof sees the change.
+scratch folder, gave no proof (exit 2 after 2 minutes 34 seconds, at a
+register whose next state differs), so the proof sees the change.
 
 Masks below Metal1
 ------------------
@@ -332,3 +328,17 @@ It first moves one cell by a site in a copy, which must differ::
 Ten layers were compared (Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell,
 TEXT, Recog.diode and prBoundary) in under two minutes, and every one is
 equal, so ECO 2 needs new masks for Metal1 and above only.
+
+Sign-off
+--------
+
+The release run of release 1.3 (``runs/release-1.3.rst``) judged ECO 2's
+layout with ``signoff/lonato_rvr_eco2.toml``: SIGNOFF PASS, 31 checks,
+nothing open, in 25.1 minutes. ``frozen`` found 0 changes in the base
+layers, pins, pin order and outline against ECO 1's routed DEF, and the
+goals read 0 cells added, removed, moved and resized and 12 nets rerouted,
+against the 30 predicted. Worst setup and hold slack stay ECO 1's, +0.312
+and +0.053 ns, and DRC, LVS and antenna are clean. In the same run ``make
+spares LAYOUT=eco2`` found 1,650 spares tied and the 2 above used, the
+proof took 505 s, and ``make base-layers`` found the masks below Metal1
+equal to ECO 1's.
