@@ -424,7 +424,8 @@ ECO 1
 Revision 2 is made as a functional ECO on the routed database of revision
 1, which the stages above build. For release 1.1 that was release 1.0's
 own database; for release 1.2 it is the one that the corrected global-route
-stage builds (``runs/rc-correlation.rst``). ``make eco`` applies the patches
+stage builds (``runs/rc-correlation.rst``), and for release 1.3 that one
+with the spare cells (``runs/spares.rst``). ``make eco`` applies the patches
 in ``eco/`` to copies of the sources, synthesizes the patched RTL once as
 the reference of the equivalence proofs, and runs five stages in
 ``build/eco/flow``, each from the database of the one before. No cell of
@@ -463,7 +464,8 @@ the start database moves, which sign-off's ``frozen`` check holds.
      - ``eco_global_route.tcl``
      - Routes the touched nets incrementally and repairs design rules,
        setup and hold with every start cell and untouched net under
-       ``dont_touch``.
+       ``dont_touch`` and every start cell held in place, since repair's
+       own legalization once moved one.
    * - detailed route
      - ``eco_detail_route.tcl``
      - Routes in detail from the old wires, repairs antennas with the start
