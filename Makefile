@@ -39,28 +39,48 @@ $(FLOW_DIR)/synth/cells.stamp: $(FLOW_DIR)/synth/synth.stamp FORCE
 	    $$(sed -n "s/^set kit(lib,slow) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--lib &/g") -o $(FLOW_DIR)/synth/cells.txt'
 
 # layout stages, each from the database of the one before
+# $(call stage,NAME,PREREQUISITES,SCRIPT,INPUTS,FLOW,ENVIRONMENT,SETTINGS): one stage of the layout in folder FLOW;
+# a derivative's stages name its settings file, which the environment hands to the scripts
 define stage
-$(FLOW_DIR)/$(1).stamp: $(2) FORCE
-	@$$(STAMP) $$@ --in flow/$(3).tcl $$(COMMON) $(4) --log $(FLOW_DIR)/$(1).log -- $$(PNR_RUN) flow/$(3).tcl
+$(5)/$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ --in flow/$(3).tcl $$(COMMON) $(7) $(4) --log $(5)/$(1).log -- $(6) $$(PNR_RUN) flow/$(3).tcl
 endef
 
-$(eval $(call stage,1_floorplan,$(FLOW_DIR)/synth/synth.stamp,floorplan,$(CONSTRAINTS) --in $(FLOW_DIR)/synth/lonato_rvr.v))
-$(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.stamp,macros,--in $(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.stamp,pins,--in $(FLOW_DIR)/2_macros.odb))
-$(eval $(call stage,4_scan_swap,$(FLOW_DIR)/3_pins.stamp,scan_swap,--in $(FLOW_DIR)/3_pins.odb))
-$(eval $(call stage,5_power,$(FLOW_DIR)/4_scan_swap.stamp,power,--in $(FLOW_DIR)/4_scan_swap.odb))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_power.stamp,global_place,$(CONSTRAINTS) --in $(FLOW_DIR)/5_power.odb))
-$(eval $(call stage,6_spares,$(FLOW_DIR)/6_global_place.stamp,spares,--in $(FLOW_DIR)/6_global_place.odb --in flow/spare_grid.py))
-$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_spares.stamp,scan_stitch,--in $(FLOW_DIR)/6_spares.odb --in $(FLOW_DIR)/synth/synchronizers.txt))
-$(eval $(call stage,8_detail_place,$(FLOW_DIR)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(FLOW_DIR)/7_scan_stitch.odb))
-$(eval $(call stage,8_place_report,$(FLOW_DIR)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
+# $(call layout_stages,FLOW,ENVIRONMENT,SETTINGS): every stage from the floorplan to detailed routing
+define layout_stages
+$(eval $(call stage,1_floorplan,$(1)/synth/synth.stamp,floorplan,$(CONSTRAINTS) --in $(1)/synth/lonato_rvr.v,$(1),$(2),$(3)))
+$(eval $(call stage,2_macros,$(1)/1_floorplan.stamp,macros,--in $(1)/1_floorplan.odb,$(1),$(2),$(3)))
+$(eval $(call stage,3_pins,$(1)/2_macros.stamp,pins,--in $(1)/2_macros.odb --in flow/pin_plan.txt,$(1),$(2),$(3)))
+$(eval $(call stage,4_scan_swap,$(1)/3_pins.stamp,scan_swap,--in $(1)/3_pins.odb,$(1),$(2),$(3)))
+$(eval $(call stage,5_power,$(1)/4_scan_swap.stamp,power,--in $(1)/4_scan_swap.odb,$(1),$(2),$(3)))
+$(eval $(call stage,6_global_place,$(1)/5_power.stamp,global_place,$(CONSTRAINTS) --in $(1)/5_power.odb,$(1),$(2),$(3)))
+$(eval $(call stage,6_spares,$(1)/6_global_place.stamp,spares,--in $(1)/6_global_place.odb --in flow/spare_grid.py,$(1),$(2),$(3)))
+$(eval $(call stage,7_scan_stitch,$(1)/6_spares.stamp,scan_stitch,--in $(1)/6_spares.odb --in $(1)/synth/synchronizers.txt,$(1),$(2),$(3)))
+$(eval $(call stage,8_detail_place,$(1)/7_scan_stitch.stamp,detail_place,$(CONSTRAINTS) --in $(1)/7_scan_stitch.odb,$(1),$(2),$(3)))
+$(eval $(call stage,8_place_report,$(1)/8_detail_place.stamp,place_report,$(CONSTRAINTS) --in $(1)/8_detail_place.odb,$(1),$(2),$(3)))
+$(eval $(call stage,9_ties,$(1)/8_detail_place.stamp,ties,$(CONSTRAINTS) --in $(1)/8_detail_place.odb,$(1),$(2),$(3)))
+$(eval $(call stage,10_cts,$(1)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(1)/9_ties.odb,$(1),$(2),$(3)))
+$(eval $(call stage,11_global_route,$(1)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(1)/10_cts.odb --in tools/route_overflow.tcl --in tools/route_estimate.tcl --in signoff/pending,$(1),$(2),$(3)))
+$(eval $(call stage,12_detail_route,$(1)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(1)/11_global_route.odb --in scripts/scale_spef.py,$(1),$(2),$(3)))
 
-$(eval $(call stage,9_ties,$(FLOW_DIR)/8_detail_place.stamp,ties,$(CONSTRAINTS) --in $(FLOW_DIR)/8_detail_place.odb))
-$(eval $(call stage,10_cts,$(FLOW_DIR)/9_ties.stamp,cts,$(CONSTRAINTS) --in $(FLOW_DIR)/9_ties.odb))
-$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.stamp,global_route,$(CONSTRAINTS) --in $(FLOW_DIR)/10_cts.odb \
-	--in tools/route_overflow.tcl --in tools/route_estimate.tcl --in signoff/pending))
-$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.stamp,detail_route,$(CONSTRAINTS) --in $(FLOW_DIR)/11_global_route.odb \
-	--in scripts/scale_spef.py))
+# GDS of the routed layout, merged with the cell and SRAM layouts
+$(1)/gds.stamp: $(1)/12_detail_route.stamp FORCE
+	@$$(STAMP) $$@ --in flow/gds.py --in $$(KIT) --in $(1)/final.def --log $(1)/gds.log \
+	    -- $$(KLAYOUT_PYTHON) flow/gds.py --kit $$(KIT) --def $(1)/final.def -o $(1)/final.gds
+
+# picture of the routed layout
+$(1)/final.stamp: $(1)/12_detail_route.stamp FORCE
+	@$$(STAMP) $$@ --in flow/image.tcl --in $$(KIT) --in $(1)/final.def --log $(1)/final_image.log \
+	    -- env QT_QPA_PLATFORM=offscreen LAYOUT=$(1)/final.def PICTURE=$(1)/final.png \
+	    $$(OPENROAD) -exit -no_init flow/image.tcl
+
+# picture of the placed layout
+$(1)/place.stamp: $(1)/8_detail_place.stamp FORCE
+	@$$(STAMP) $$@ --in flow/image.tcl --in $$(KIT) --in $(1)/8_detail_place.def --log $(1)/image.log \
+	    -- env QT_QPA_PLATFORM=offscreen $(2) $$(OPENROAD) -exit -no_init flow/image.tcl
+endef
+
+$(eval $(call layout_stages,$(FLOW_DIR),,))
 
 floorplan: $(FLOW_DIR)/5_power.stamp
 place: $(FLOW_DIR)/8_place_report.stamp
@@ -70,23 +90,8 @@ groute: $(FLOW_DIR)/11_global_route.stamp
 route: $(FLOW_DIR)/12_detail_route.stamp
 final: gds $(FLOW_DIR)/final.stamp
 
-# GDS of the routed layout, merged with the cell and SRAM layouts
 gds: $(FLOW_DIR)/gds.stamp
-$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
-	@$(STAMP) $@ --in flow/gds.py --in $(KIT) --in $(FLOW_DIR)/final.def --log $(FLOW_DIR)/gds.log \
-	    -- $(KLAYOUT_PYTHON) flow/gds.py --kit $(KIT) --def $(FLOW_DIR)/final.def -o $(FLOW_DIR)/final.gds
-
-# picture of the routed layout
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_detail_route.stamp FORCE
-	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/final.def --log $(FLOW_DIR)/final_image.log \
-	    -- env QT_QPA_PLATFORM=offscreen LAYOUT=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png \
-	    $(OPENROAD) -exit -no_init flow/image.tcl
-
-# picture of the placed layout
 image: $(FLOW_DIR)/place.stamp
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/8_detail_place.stamp FORCE
-	@$(STAMP) $@ --in flow/image.tcl --in $(KIT) --in $(FLOW_DIR)/8_detail_place.def --log $(FLOW_DIR)/image.log \
-	    -- env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/image.tcl
 
 
 # ECO 1 (revision 2), made on a copy of the release's routed layout. The patches in eco/ are applied to
@@ -269,6 +274,27 @@ spares-picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
 	    $(OPENROAD) -gui -no_init flow/spares_image.tcl > $(ECO2_FLOW)/spares_picture.log 2>&1
 	grep '^spares_image' $(ECO2_FLOW)/spares_picture.log
 
+# Compact derivative (release 2.0): revision 3's netlist, synthesized whole as ECO 2's proof reference is, laid out
+# in a smaller outline by the same stage scripts, with the derivative's own figures in its settings file
+COMPACT_DIR ?= build/compact
+COMPACT_FLOW := $(COMPACT_DIR)/flow
+COMPACT_SETTINGS ?= flow/compact.tcl
+COMPACT_ENV := env FLOW_DIR=$(COMPACT_FLOW) LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
+COMPACT_SYNTH_FILES := lonato_rvr.v synchronizers.txt registers.tsv
+
+$(COMPACT_FLOW)/synth/synth.stamp: $(ECO2_DIR)/synth/synth.stamp FORCE
+	@mkdir -p $(COMPACT_FLOW)/synth
+	@$(STAMP) $@ $(foreach file,$(COMPACT_SYNTH_FILES),--in $(ECO2_DIR)/synth/$(file)) \
+	    -- cp $(foreach file,$(COMPACT_SYNTH_FILES),$(ECO2_DIR)/synth/$(file)) $(COMPACT_FLOW)/synth
+
+$(eval $(call layout_stages,$(COMPACT_FLOW),$(COMPACT_ENV),--in $(COMPACT_SETTINGS)))
+
+.PHONY: compact compact-place compact-groute compact-route
+compact-place: $(COMPACT_FLOW)/8_place_report.stamp $(COMPACT_FLOW)/place.stamp
+compact-groute: $(COMPACT_FLOW)/11_global_route.stamp
+compact-route: $(COMPACT_FLOW)/12_detail_route.stamp
+compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(ECO2_DIR)/synth/synth.stamp
+
 # The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco
 ifeq ($(LAYOUT),release)
@@ -304,17 +330,45 @@ LAYOUT_SYNTH := $(ECO2_DIR)/synth
 LAYOUT_RTL := $(ECO2_SRC)/files.f
 LAYOUT_ID := 52565203
 VERIFY_DIR := $(ECO2_DIR)/verify
+else ifeq ($(LAYOUT),compact)
+LAYOUT_DIR := $(COMPACT_FLOW)
+ROUTED := $(COMPACT_FLOW)/12_detail_route.stamp
+LAYOUT_GDS := $(COMPACT_FLOW)/gds.stamp
+LAYOUT_STAGES := --flow $(COMPACT_FLOW)
+SIGNOFF_CONFIG := signoff/lonato_rvr_compact.toml
+SIGNOFF_OUT := build/signoff_compact
+LAYOUT_SYNTH := $(ECO2_DIR)/synth
+LAYOUT_RTL := $(ECO2_SRC)/files.f
+LAYOUT_ID := 52565203
+VERIFY_DIR := $(COMPACT_DIR)/verify
 else
-$(error LAYOUT must be release, eco or eco2, not $(LAYOUT))
+$(error LAYOUT must be release, eco, eco2 or compact, not $(LAYOUT))
 endif
+
+# the layout's own settings over the released ones, its flow folder and its chip feed points
+LAYOUT_SETTINGS := flow/settings.tcl $(if $(filter compact,$(LAYOUT)),$(COMPACT_SETTINGS))
+LAYOUT_FLOW := $(if $(filter compact,$(LAYOUT)),$(COMPACT_FLOW),$(FLOW_DIR))
+FEED_POINTS := signoff/feed_points$(if $(filter compact,$(LAYOUT)),_compact).toml
 
 include tools/verify.mk
 
-# floorplan and scan targets: of revision 1's placed layout, or of an ECO's routed one
+# floorplan and scan targets: of revision 1's placed layout, or of an ECO's or the derivative's routed one, each
+# held to its own outline's figures
 CHECKED_DEF := $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.def,$(LAYOUT_DIR)/final.def)
+# First the layout is held to the other outline's starting utilization, which must fail.
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --def $(CHECKED_DEF) $(foreach file,$(LAYOUT_SETTINGS),--settings $(file)) \
+	--kit $(KIT) --floorplan-def $(LAYOUT_FLOW)/1_floorplan.def --synchronizers $(LAYOUT_FLOW)/synth/synchronizers.txt
+OTHER_UTILIZATION = $(if $(filter compact,$(LAYOUT)),$$(sed -n 's/^set utilization //p' flow/settings.tcl),$$(sed -n \
+	's/^set utilization //p' $(COMPACT_SETTINGS)))
 check: $(if $(filter release,$(LAYOUT)),$(FLOW_DIR)/8_detail_place.stamp,$(ROUTED))
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECKED_DEF) --settings flow/settings.tcl \
-	    --kit $(KIT) --floorplan-def $(FLOW_DIR)/1_floorplan.def --synchronizers $(FLOW_DIR)/synth/synchronizers.txt
+	@mkdir -p build/check_bad
+	@echo "set utilization $(OTHER_UTILIZATION)" > build/check_bad/$(LAYOUT)_utilization.tcl
+	@if $(CHECK_FLOORPLAN) --settings build/check_bad/$(LAYOUT)_utilization.tcl > build/check_bad/$(LAYOUT).log; then \
+	    echo "check_floorplan: passed with the utilization $(OTHER_UTILIZATION) of the other outline"; exit 1; fi
+	@grep -q '^MISS utilization at floorplan' build/check_bad/$(LAYOUT).log \
+	    || { echo "check_floorplan: failed on the wrong utilization without its miss"; tail -5 build/check_bad/$(LAYOUT).log; exit 1; }
+	@echo "check_floorplan: rejected with the other outline's utilization: $$(grep -m1 '^MISS utilization' build/check_bad/$(LAYOUT).log)"
+	$(CHECK_FLOORPLAN)
 
 # measurements of the routed layout, with its extracted parasitics of each corner
 FINAL := DATABASE=$(LAYOUT_DIR)/final.odb
@@ -340,7 +394,7 @@ rc-correlation: $(ROUTED)
 
 # against sign-off's slack too, where the layout's sign-off folder holds a run
 margins: $(ROUTED)
-	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(FLOW_DIR) \
+	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(LAYOUT_FLOW) \
 	    $(if $(filter eco,$(LAYOUT)),--eco $(ECO_FLOW)) \
 	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
@@ -348,7 +402,8 @@ margins: $(ROUTED)
 # Hand-off views in build/views, written from ECO 2's routed layout, each checked after its check has
 # been seen to reject a broken copy
 # Revision 1's views, from LAYOUT=release, go to build/release_views, and ECO 1's to build/eco1_views.
-VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,$(if $(filter eco,$(LAYOUT)),build/eco1_views,build/views))
+VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,$(if $(filter eco,$(LAYOUT)),build/eco1_views,$(if \
+	$(filter compact,$(LAYOUT)),build/compact_views,build/views)))
 VIEW_LOGS := $(VIEWS)_logs
 VIEW_BAD := $(VIEWS)_bad
 VIEW_CORNERS := slow typ fast
@@ -357,8 +412,13 @@ VIEW_MODES := func shift
 # pin plan of the specification (physical plan), on the kit's pin layers
 VIEW_PIN_EDGES := west {clk rst_n smp_* test_mode scan_en scan_in*} east {mom_* scan_out*} north {s_axi_*}
 VIEW_PIN_LAYERS := west Metal3 east Metal3 north {Metal2 Metal4}
+ifeq ($(LAYOUT),compact)
+VIEW_DIE := 2521.92 1942.92
+VIEW_CORE := 10.08 11.34 2511.84 1931.58
+else
 VIEW_DIE := 2654.88 2052.54
 VIEW_CORE := 10.08 11.34 2644.80 2041.20
+endif
 
 # Ports whose model figures must match the flat layout's, with their clocks. s_axi_aresetn is left out because
 # its bound is a set_max_delay that ignores clock latency, which a model's setup arc cannot express.
@@ -481,7 +541,7 @@ reset-crossings: $(ROUTED)
 	        echo "reset_crossings: $$netlist.v passed but breaks a rule"; exit 1; fi; \
 	done
 	$(RESET_CROSSINGS) $(LAYOUT_DIR)/final.v --clock clk --clock s_axi_aclk \
-	    --synchronizers $(FLOW_DIR)/synth/synchronizers.txt --report $(LAYOUT_DIR)/reset_crossings.tsv
+	    --synchronizers $(LAYOUT_FLOW)/synth/synchronizers.txt --report $(LAYOUT_DIR)/reset_crossings.tsv
 
 # the kit set-up's tightenings in the routed layout, first on two broken copies that must fail
 tightenings: $(ROUTED)
@@ -510,30 +570,43 @@ base-layers: $(ECO2_FLOW)/gds.stamp $(ECO_FLOW)/gds.stamp
 	$(KLAYOUT_PYTHON) scripts/compare_base_layers.py --self-test build/base_layers/moved_cell.gds \
 	    $(ECO_FLOW)/final.gds $(ECO2_FLOW)/final.gds
 
+# The rebuilt revision-1, ECO 1 and ECO 2 layouts against release 1.3's record (routed DEF digests and the GDS
+# layers below Metal1), first on copies with one cell moved, which must be rejected. The derivative shares their
+# scripts, so this shows that no change for it moved a released layout. The record is written by the same script
+# with --write from the release run's build.
+RELEASED_RECORD := runs/release-1.3-layouts.json
+RELEASED_LAYOUTS := revision1:$(FLOW_DIR)/final.def:$(FLOW_DIR)/final.gds eco1:$(ECO_FLOW)/final.def:$(ECO_FLOW)/final.gds \
+	eco2:$(ECO2_FLOW)/final.def:$(ECO2_FLOW)/final.gds
+.PHONY: released-layouts
+released-layouts: $(FLOW_DIR)/gds.stamp $(ECO_FLOW)/gds.stamp $(ECO2_FLOW)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/released_layouts.py $(RELEASED_LAYOUTS) --check $(RELEASED_RECORD) \
+	    --self-test build/released_layouts
+
 # IR-drop feed points at the chip's TopMetal2 crossings; the committed file must equal the power grid's
 feed-points: $(ROUTED)
 	$(PYTHON) scripts/feed_points.py --def $(LAYOUT_DIR)/final.def -o $(LAYOUT_DIR)/feed_points.toml
-	diff -u signoff/feed_points.toml $(LAYOUT_DIR)/feed_points.toml
+	diff -u $(FEED_POINTS) $(LAYOUT_DIR)/feed_points.toml
 
 # congestion map of the final global route, from its guides
 MACRO_LEFS = $$(sed -n "s/^set kit(macro_lefs) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--macro-lef &/g")
-congestion-map: $(FLOW_DIR)/11_global_route.stamp
-	$(PYTHON) scripts/congestion_map.py --guides $(FLOW_DIR)/11_global_route.guide --def $(FLOW_DIR)/11_global_route.def \
-	    $(MACRO_LEFS) --scale 2 --png $(FLOW_DIR)/congestion.png
+congestion-map: $(LAYOUT_FLOW)/11_global_route.stamp
+	$(PYTHON) scripts/congestion_map.py --guides $(LAYOUT_FLOW)/11_global_route.guide --def $(LAYOUT_FLOW)/11_global_route.def \
+	    $(MACRO_LEFS) --scale 2 --png $(LAYOUT_FLOW)/congestion.png
 
 # slack, utilization, overflow and router DRC of each stage
-stage-table: $(FLOW_DIR)/12_detail_route.stamp $(FLOW_DIR)/8_place_report.stamp
-	$(PYTHON) scripts/stage_table.py --flow $(FLOW_DIR) --source "layout of commit $$(git rev-parse --short HEAD)"
+stage-table: $(LAYOUT_FLOW)/12_detail_route.stamp $(LAYOUT_FLOW)/8_place_report.stamp
+	$(PYTHON) scripts/stage_table.py --flow $(LAYOUT_FLOW) --source "layout of commit $$(git rev-parse --short HEAD)"
 
-# Every level from the checkout to GDS, the three layouts (revision 1 with its spare cells, ECO 1 and ECO 2), the
-# whole sign-off run of each and the project's own measurements of each. The sign-off runs go one after another,
-# each beside the measurements of the layout before it, and each records its wall time and peak memory. Each
-# step runs even if one before it failed, and the target fails if any did. SIGNOFF_OPTIONS=--release runs the
-# release bars.
+# Every level from the checkout to GDS, the four layouts (revision 1 with its spare cells, ECO 1, ECO 2 and the
+# compact derivative), the whole sign-off run of each and the project's own measurements of each. The sign-off runs
+# go one after another, each beside the measurements of the layout before it, and each records its wall time and
+# peak memory. Each step runs even if one before it failed, and the target fails if any did.
+# SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing spares scan-shift \
 	reset-sim reset-crossings tightenings views equiv
 RELEASE_ONLY_STEPS := stage-table congestion-map
-ECO2_ONLY_STEPS := base-layers eco2-compare eco2-tests
+ECO2_ONLY_STEPS := base-layers eco2-compare eco2-tests released-layouts
+COMPACT_ONLY_STEPS := stage-table congestion-map pin-plan
 MEASURED_SIGNOFF = $(PYTHON) scripts/measure_run.py --record build/$(2).measure --label $(1) -- \
 	signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS) --out build/$(2)
 
@@ -558,7 +631,7 @@ echo "=== $(1): sign-off"; cat build/$(2).log; \
 [ "$$(cat build/$(2).status)" = 0 ] || status=1
 endef
 
-signoff: final gds place eco eco2
+signoff: final gds place eco eco2 compact
 	@status=0; \
 	$(call MEASURED_SIGNOFF,lonato_rvr,signoff) || status=1; \
 	$(call background_signoff,lonato_rvr_eco1,signoff_eco1); \
@@ -567,8 +640,11 @@ signoff: final gds place eco eco2
 	$(call background_signoff,lonato_rvr_eco2,signoff_eco2); \
 	$(call steps,eco,ECO 1,$(SIGNOFF_STEPS)); \
 	$(call collect_signoff,ECO 2,signoff_eco2); \
+	$(call background_signoff,lonato_rvr_compact,signoff_compact); \
 	$(call steps,eco2,ECO 2,$(SIGNOFF_STEPS) $(ECO2_ONLY_STEPS)); \
-	cat build/signoff.measure build/signoff_eco1.measure build/signoff_eco2.measure; \
+	$(call collect_signoff,compact derivative,signoff_compact); \
+	$(call steps,compact,compact derivative,$(SIGNOFF_STEPS) $(COMPACT_ONLY_STEPS)); \
+	cat build/signoff.measure build/signoff_eco1.measure build/signoff_eco2.measure build/signoff_compact.measure; \
 	exit $$status
 
 # the surviving mutants change no output: formal proofs and a four-state run of the engine
@@ -577,8 +653,24 @@ mutant-proofs:
 	SIMULATE=$(SIMULATE) scripts/mutant_proofs
 
 # sign-off's early checks on the placed layout
-signoff-early: $(FLOW_DIR)/8_detail_place.stamp
-	signoff run signoff/lonato_rvr.toml --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
+# sign-off's early checks on the placed layout: revision 1's, or with LAYOUT=compact the derivative's
+EARLY_CONFIG := $(if $(filter compact,$(LAYOUT)),signoff/lonato_rvr_compact.toml,signoff/lonato_rvr.toml)
+signoff-early: $(LAYOUT_FLOW)/8_detail_place.stamp
+	signoff run $(EARLY_CONFIG) --early $(LAYOUT_FLOW)/8_detail_place.def \
+	    --out build/signoff_early$(if $(filter compact,$(LAYOUT)),_compact)
+
+# The derivative's pin plan against release 1.3's layout, first a copy with two pins swapped, which must fail
+.PHONY: pin-plan
+pin-plan: $(ECO2_FLOW)/eco2_3_detail_route.stamp
+	@mkdir -p build/pin_plan
+	@awk '/^west / {n++} n == 2 && /^west / && !done {held = $$0; done = 1; next} {print} \
+	    held != "" && /^west / {print held; held = ""}' \
+	    flow/pin_plan.txt > build/pin_plan/swapped.txt
+	@! cmp -s flow/pin_plan.txt build/pin_plan/swapped.txt
+	@if $(PYTHON) scripts/pin_plan.py --def $(ECO2_FLOW)/final.def --check build/pin_plan/swapped.txt \
+	    > build/pin_plan/swapped.log 2>&1; then echo "pin_plan: a plan with two pins swapped passed"; exit 1; fi
+	@echo "pin_plan: rejected a plan with two pins swapped: $$(tail -1 build/pin_plan/swapped.log)"
+	$(PYTHON) scripts/pin_plan.py --def $(ECO2_FLOW)/final.def --check flow/pin_plan.txt
 
 FORCE:
 

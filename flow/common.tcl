@@ -2,6 +2,10 @@
 
 source build/kit/kit.tcl
 source flow/settings.tcl
+# A derivative layout's own figures (the compact outline's flow/compact.tcl), read over the released ones
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads

@@ -56,8 +56,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[llength $core_grid] == 2} {
+    # whole sites and rows, counted in database units so that no rounding adds a site or a row
+    lassign $core_grid core_sites core_rows
+    set core_width [expr {double($core_sites * [$site getWidth]) / $dbu}]
+    set core_height [expr {double($core_rows * [$site getHeight]) / $dbu}]
+    puts "floorplan: core of $core_sites sites by $core_rows rows"
+} else {
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+}
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um,\
     aspect [format %.3f [expr {$core_width / $core_height}]],\
     [format %.0f [expr {$core_width * $core_height}]] um2,\

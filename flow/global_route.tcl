@@ -34,11 +34,12 @@ detailed_placement
 set overflow [route_overflow {global_route -end_incremental}]
 check_placement
 
-# Detailed routing starts only from a global route without overflow, unless signoff/pending lists it as open.
+# Detailed routing starts only from a global route without overflow, unless signoff/pending lists it as open
+# for this layout's sign-off configuration.
 set open_row {}
 set channel [open signoff/pending]
 foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*lonato_rvr:flow:global_route_overflow\s+\S} $line]} {
+    if {[regexp "^\\s*${signoff_name}:flow:global_route_overflow\\s+\\S" $line]} {
         set open_row [string trim $line]
     }
 }

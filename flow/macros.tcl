@@ -46,23 +46,23 @@ proc strip_members {strip} {
     return $members
 }
 
-proc strip_length {members} {
-    global dbu macro_gap
-    set length [expr {-$macro_gap}]
+proc strip_length {members gap} {
+    global dbu
+    set length [expr {-$gap}]
     foreach inst $members {
-        set length [expr {$length + double([[$inst getMaster] getWidth]) / $dbu + $macro_gap}]
+        set length [expr {$length + double([[$inst getMaster] getWidth]) / $dbu + $gap}]
     }
     return $length
 }
 
-proc place_strip {members x y orient} {
-    global dbu macro_gap
+proc place_strip {members x y orient gap} {
+    global dbu
     foreach inst $members {
         set x [expr {round($x / 0.48) * 0.48}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         puts "macros: [format %-48s [$inst getName]] [format "%8.2f %8.2f" $x $y] $orient"
-        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $macro_gap}]
+        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $gap}]
     }
 }
 
@@ -75,8 +75,9 @@ if {[llength $unplaced]} {
 
 set macro_height [expr {double([[[lindex $south 0] getMaster] getHeight]) / $dbu}]
 set core_width [expr {$core_x1 - $core_x0}]
+set gaps [dict create south $macro_gap north $macro_gap centre $centre_macro_gap]
 foreach strip {south north centre} {
-    set length [strip_length [set $strip]]
+    set length [strip_length [set $strip] [dict get $gaps $strip]]
     puts "macros: $strip strip [format %.1f $length] um of [format %.1f $core_width] um"
     if {$length > $core_width} {
         error "macros: the $strip strip does not fit the core"
@@ -84,14 +85,14 @@ foreach strip {south north centre} {
 }
 
 # Lane 0 sits flush with the south edge and lane 1 flush with the north edge, both from the west corner.
-place_strip $south $core_x0 $core_y0 $orient_south
-place_strip $north $core_x0 [expr {$core_y1 - $macro_height}] $orient_north
+place_strip $south $core_x0 $core_y0 $orient_south $macro_gap
+place_strip $north $core_x0 [expr {$core_y1 - $macro_height}] $orient_north $macro_gap
 
 # The noise and reorder macros sit at mid height, their east end a fixed gap from the east edge.
 set row_height 3.78
 set centre_y [expr {$core_y0 + round((($core_y1 - $core_y0 - $macro_height) / 2) / $row_height) * $row_height}]
-set centre_x [expr {$core_x1 - $centre_east_gap - [strip_length $centre]}]
-place_strip $centre $centre_x $centre_y $orient_centre
+set centre_x [expr {$core_x1 - $centre_east_gap - [strip_length $centre $centre_macro_gap]}]
+place_strip $centre $centre_x $centre_y $orient_centre $centre_macro_gap
 
 # halos and rows
 foreach name $macros {

@@ -6,12 +6,17 @@ set aspect 1.3
 set scan_extra_um2 14.5
 # A frozen outline as {width height} of the core in um; empty derives it from the netlist.
 set core_size {2634.70 2029.80}
+# A core of exactly {sites rows}, in place of core_size; empty uses core_size.
+set core_grid {}
 set die_margin_x 10.08
 set die_margin_y 11.34
 
 # macros
 set macro_halo 20.0
+# gaps between the SRAMs of the lane strips and of the centre strip; the centre strip's gaps are channels for the
+# wires that cross it
 set macro_gap 40.0
+set centre_macro_gap 40.0
 set centre_east_gap 170.0
 # Each strip runs west to east as a list of {name pattern, master}. A pattern is a regular expression on
 # the instance name and may match several macros, which are then placed in name order.
@@ -41,6 +46,8 @@ set pins_west {clk rst_n smp_* test_mode scan_en scan_in*}
 set pins_east {mom_* scan_out*}
 set pins_north {s_axi_*}
 set pin_edge_margin 20.0
+# A pin plan to follow (scripts/pin_plan.py), in place of placing the pins anew; empty places them anew.
+set pin_plan {}
 
 # power grid
 # Metal5 stripes run between two rows of rails, so the rail vias up to TopMetal1 pass beside them.
@@ -63,6 +70,9 @@ set topmetal1_offset 13.6
 set spare_reach 200.0
 set spare_pitch 300.0
 set spare_row_spacing 170.0
+
+# the sign-off configuration whose rows of signoff/pending this layout reads
+set signoff_name lonato_rvr
 
 # scan
 set core_chains 7
