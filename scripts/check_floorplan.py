@@ -163,12 +163,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, type=Path, help="placed layout")
     parser.add_argument("--floorplan-def", type=Path, help="layout of the floorplan stage, for its utilization")
-    parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--settings", required=True, type=Path, action="append",
+                        help="a settings file; a later one's values replace an earlier one's (a derivative's own)")
     parser.add_argument("--kit", required=True, type=Path)
     parser.add_argument("--synchronizers", type=Path, help="synchronizer instances from synthesis")
     args = parser.parse_args()
 
-    settings = tcl_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(tcl_settings(path))
     kit = kit_settings(args.kit)
     lefs = [kit["tech_lef"], kit["cell_lef"]] + tcl_words(kit["macro_lefs"])
     cells = lef_cells(lefs)
