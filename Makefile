@@ -295,6 +295,12 @@ compact-groute: $(COMPACT_FLOW)/11_global_route.stamp
 compact-route: $(COMPACT_FLOW)/12_detail_route.stamp
 compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(ECO2_DIR)/synth/synth.stamp
 
+# the compact derivative's routed layout, at 4 um a pixel, for its record
+.PHONY: compact-picture
+compact-picture: $(COMPACT_FLOW)/12_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(COMPACT_FLOW)/final.def PICTURE=runs/compact-layout.png RESOLUTION=4.0 \
+	    $(OPENROAD) -exit -no_init flow/image.tcl > $(COMPACT_FLOW)/picture.log 2>&1
+
 # The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
 LAYOUT ?= eco
 ifeq ($(LAYOUT),release)

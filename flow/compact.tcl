@@ -24,8 +24,9 @@ set centre_east_gap 80.0
 
 # Placement. The scan netlist with its padding fills about 70% of the rows at global placement, above the released
 # density of 0.68, so the placer aims at 0.75. Global placement swells cells where its route estimate passes 0.85
-# of the adjusted capacity, where the released layout uses 0.9: with 0.9 the final global route kept one or two
-# tracks of overflow at changing places (attempt 4), and with 0.85 it ended with none, its first routes overflowed
-# by a quarter less and the tightest area was at 97% (attempt 5). The margins of the stages are the released ones.
+# of the adjusted capacity, where the released layout uses 0.9: with 0.9 the final global route kept one track of
+# overflow in the north band (attempt 4), and with 0.85 none, with the tightest area at 97% in both (attempt 5).
+# A density of 0.72 at 0.9 also ended with none, but with 37 ps less setup slack at global route and more overflow
+# in its first routes. The margins of the stages are the released ones.
 set place_density 0.75
 set routability_target 0.85

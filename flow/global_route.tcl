@@ -47,6 +47,9 @@ close $channel
 puts "global_route: final route overflow $overflow tracks"
 if {$overflow > 0} {
     if {$open_row eq {}} {
+        # the routes and placement that overflowed, for the congestion map
+        write_guides $flow_dir/11_global_route.guide
+        write_def $flow_dir/11_global_route.def
         error "global_route: the final global route overflows by $overflow tracks; see $flow_dir/11_global_route_congestion.rpt"
     }
     puts "global_route: overflow left open by signoff/pending: $open_row"
