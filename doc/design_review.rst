@@ -361,3 +361,95 @@ spares, ECO 1 and ECO 2) and of ``make ci``.
      - Release 1.2 is defined in the plan; the specification carries the
        frozen outline's figures.
      - none needed
+
+Review of the compact derivative
+--------------------------------
+
+The plan for the compact derivative (revision 3 in a smaller outline,
+release 2.0) had the same review before work began. Rows C1 to C8 are its
+findings. The runs named here are those of ``make signoff`` on the four
+layouts and of ``make ci``; ``runs/compact.rst`` records the derivative's
+attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core of 2,504 x 1,919 um, rounded up to whole sites and rows,
+       gives a die of 4,904,552 um2, over the 4,900,000 um2 goal.
+     - serious
+     - The derivative's settings give the core as 5,212 sites by 508 rows
+       (``core_grid`` in ``flow/compact.tcl``), counted in database units,
+       for a die of 4,899,889 um2; one more row or site would miss the
+       goal.
+     - sign-off ``goals`` (``die_area_um2``) of ``lonato_rvr_compact``;
+       ``make check LAYOUT=compact`` (aspect 1.303)
+   * - C2
+     - The rows were taken as the core less 0.85 mm2; measured on cut
+       rows the derivative is about 79% full after routing, and the padded
+       scan netlist alone about 70% at global placement, above the
+       released density of 0.68.
+     - serious
+     - Row density taken from the flow's own legal placement (76.6% on
+       the derivative's rows, 68.8% on the released ones); placement
+       density 0.75 and routability target 0.85 set from the derivative's
+       own global routes; the remedies for the multiplexer areas tried in
+       the order the flow document names.
+     - global-route overflow, tightest area and congestion map of each
+       attempt in ``runs/compact.rst``; router DRC; sign-off ``routing``
+   * - C3
+     - The floorplan check held every layout to 62% within one point, so
+       at about 69% it would fail for good or need a new figure.
+     - serious
+     - The specification derives the derivative's 68.9%; the check reads
+       the layout's settings files in order, so each layout is held to
+       its own figure.
+     - ``make check`` on all four layouts, each first run with the other
+       outline's figure, which must fail
+   * - C4
+     - Revision 3's design description was not locked, so a bench run
+       could be dropped unseen.
+     - serious
+     - All three design descriptions are locked, and
+       ``lonato_rvr_compact`` uses ``eco/rev3/design.json``.
+     - sign-off ``lock`` on every configuration
+   * - C5
+     - The derivative shares the stage scripts with the released layouts;
+       an edit for it could move a released macro by a site, and every
+       check would still pass against the rebuilt layouts.
+     - serious
+     - ``make released-layouts`` compares the rebuilt revision-1, ECO 1
+       and ECO 2 layouts with release 1.3's record: the routed DEFs'
+       sha256 and a digest of every GDS layer below Metal1.
+     - ``make released-layouts`` in ``make signoff`` and CI, after copies
+       with one cell moved by a site are seen to fail
+   * - C6
+     - The global-route overflow row of ``signoff/pending`` was one key for
+       every layout.
+     - minor
+     - The global-route stage reads the row of its own configuration
+       (``signoff_name`` in the settings; ``lonato_rvr_compact`` for the
+       derivative).
+     - the global-route stage of each layout; the derivative's attempts
+       1, 3 and 4 stopped on their overflow
+   * - C7
+     - The one feed-points file has straps outside the derivative's die.
+     - minor
+     - ``signoff/feed_points_compact.toml`` from the derivative's grid, and
+       ``make feed-points`` compares each layout with its own file.
+     - sign-off ``ir`` of ``lonato_rvr_compact``; ``make feed-points
+       LAYOUT=compact``
+   * - C8
+     - Python byte-code written into ``model/`` or ``tests/cases/`` by the
+       tests would enter the lock if the lock were copied from a working
+       tree.
+     - minor
+     - The lock holds the tracked files of the released commit only, and
+       the repository keeps byte-code out of version control.
+     - sign-off ``lock`` in CI and in the release run

@@ -528,3 +528,70 @@ allow no cell added, removed, moved or resized and 30 nets rerouted, the
 prediction of ``runs/eco2.rst``. ``make base-layers`` holds the masks
 below Metal1 to ECO 1's GDS, and ``make spares LAYOUT=eco2`` lists the
 spares taken into use.
+
+Compact derivative
+------------------
+
+The derivative (release 2.0) is revision 3's netlist in an outline 10%
+smaller than the released one. ``make compact`` copies revision 3's whole
+synthesis (the netlist that ECO 2's proofs use) into ``build/compact/flow``
+and runs the same stage scripts, from the floorplan to GDS, in about four
+minutes. Its stages get ``LAYOUT_SETTINGS=flow/compact.tcl``, which
+``flow/common.tcl`` reads after ``flow/settings.tcl``, so the derivative's
+figures replace the released ones and nothing else differs. A setting that
+the released layouts also have keeps its released value there, so their
+stages do what they did; ``make released-layouts`` shows it on every run
+(below). ``LAYOUT=compact`` points every measurement, ``make signoff-early``
+and the views at the derivative, and ``signoff/lonato_rvr_compact.toml``
+signs it off.
+
+The physical plan of the derivative, with its outline, starting utilization,
+row density and the reasons for its macro arrangement, is in the
+specification (Physical plan, Compact derivative). In the flow:
+
+- The outline is fixed by the die-area goal. ``core_grid`` gives the core as
+  5,212 sites by 508 rows, counted in database units, since the released
+  way (an outline in microns rounded up to whole sites and rows) rounded
+  2,501.76 um up to 5,213 sites and would have missed the goal.
+- The macros stage takes its gaps from ``macro_gap`` (lane strips, 8 um)
+  and ``centre_macro_gap`` (centre strip, 60 um), and the centre strip's
+  place from ``centre_east_gap`` (80 um).
+- The pins stage places the pins from ``pin_plan``
+  (``flow/pin_plan.txt``), which ``scripts/pin_plan.py`` writes from
+  release 1.3's routed DEF and ``make pin-plan`` checks against it.
+  Placing them anew put 244 pins out of their released order.
+- The global-route stage reads the overflow row of ``signoff/pending``
+  that starts with its own configuration's name (``signoff_name``), so an
+  overflow left open for the derivative opens nothing for the released
+  layouts.
+- Placement density and the routability target are set again (0.75 and
+  0.85), since the padded scan netlist alone fills about 70% of the
+  derivative's rows at global placement.
+
+Remedies for the multiplexer areas. The lanes' multiplexers, where the
+pin-dense a22oi, nand4 and nor4 cells gather, were the released layout's
+tightest places, and the derivative's bands are lower. Where its global
+route overflows, the remedies are taken in this order, each judged at
+global route before detailed routing starts:
+
+1. Strip positions that widen the hottest bands and remove dead space
+   between macros: the lane strips' closed gaps, the centre strip's wider
+   channels and its place near the east edge.
+2. Padding and routability targets: the padding of the pin-dense cells
+   (one site, as released) and the placer's routability target.
+3. The flow's area recovery: fewer or smaller repair buffers, within
+   release 1.2's rule that global-route repair sizes no cell down and
+   leaves no weak driver on a long wire.
+
+The derivative closed with the first two. ``runs/compact.rst`` records
+each attempt with its cause, its figures and the congestion maps.
+
+Released layouts. Since the derivative shares every stage script with the
+released layouts, ``make released-layouts`` rebuilds nothing but holds the
+revision-1, ECO 1 and ECO 2 layouts of the build to release 1.3's record
+(``runs/release-1.3-layouts.json``): the routed DEFs' sha256 and a digest
+of each GDS layer below Metal1, taken over the GDS hierarchy. It first
+writes copies of revision 1's DEF and GDS with one cell moved by a site,
+and fails unless both are rejected. ``scripts/released_layouts.py --write``
+wrote the record from the release run's build of release 1.3. A change
+that is meant to move a released layout needs a release of its own.

@@ -453,3 +453,29 @@ Each entry is the largest difference, model less flat. 344 more figures
 belong to ports without a path and agree as such. The figures in this
 section come from the routed layout that ``make views`` read when they were
 written, and ``make views`` prints the comparison again for every layout.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 adds a second layout of revision 3 in a smaller outline. It
+has the same function, registers, ports, clocks, resets, test modes,
+supply pins and limits as release 1.3, so the sections above hold for it,
+with these differences:
+
+- The macro is 2521.92 by 1942.92 um (4,899,889 um2), with its core 10.08
+  um inside the left and right edges and 11.34 um inside the top and
+  bottom ones, as before.
+- Every signal pin is on the same edge and layer as in release 1.3, and
+  the pins of each edge come in the same order. Their places differ: each
+  edge's pins start at the start of its pin region, which lies between the
+  same SRAM strips as before, and keep their released spacing where the
+  region is long enough; the west and north edges' pins are drawn a little
+  closer together (the specification, Physical plan, gives the rule). Take
+  the exact places from the derivative's abstract.
+- The chip's TopMetal2 straps keep their pitch and their places relative
+  to the block's lower edge (Power above). The derivative's static drop is
+  judged at its own 660 crossings (``signoff/feed_points_compact.toml``).
+- It has 112 spare groups in place of 118, with every site within 182 um
+  of one; the metal-only procedure above applies unchanged.
+- ``make views LAYOUT=compact`` writes its views into
+  ``build/compact_views`` and checks them as described above.

@@ -16,7 +16,10 @@ Three revisions are described. Revision 1 is release 1.0; revision 2
 ``CENSORED_GATES`` count and changes ``ID``. Revision 3 (ECO 2, a change of
 revision 2's layout in metal only) censors a weak trip whose power ratio
 equals ``RECOVERY_LIMIT``, which revisions 1 and 2 recover, and changes
-``ID``. Each revision changes nothing else.
+``ID``. Each revision changes nothing else. Release 2.0 adds the compact
+derivative: revision 3 as a full-mask layout in an outline 10% smaller
+than the released one (Physical plan, Compact derivative), with the same
+function, ports, clocks, modes and limits.
 
 Every rule that verification needs is stated once, here or in the
 interface specification. The reference model (``model/``) implements this
@@ -712,3 +715,110 @@ the block and the moments 2.6 ns. AXI4-Lite has 6.4 ns each way against
 ``clk_axi``, and its ports are registered too. Every multiplier has two or
 three pipeline stages. The clock insertion delay is at most 3.0 ns at the
 slow corner from the ``clk`` pin to every sink, macro clock pins included.
+
+Compact derivative (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative lays out revision 3's netlist, synthesized whole from the
+frozen RTL with the patches of both ECOs, in a smaller outline. Its
+function, ports, clocks, modes, constraints and limits are release 1.3's;
+only the die-area goal differs (at most 4,900,000 um2, 10% below release
+1.3). The two outlines side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released outline (releases 1.0 to 1.3)
+     - Compact derivative (release 2.0)
+   * - how the outline was fixed
+     - 62% starting utilization, aspect about 1.3
+     - die-area goal, aspect about 1.3
+   * - core
+     - 2,634.72 x 2,029.86 um, 5.348 mm2
+     - 5,212 sites by 508 rows: 2,501.76 x 1,920.24 um, 4.804 mm2
+   * - core aspect
+     - 1.298
+     - 1.303
+   * - die (margins 10.08 and 11.34 um)
+     - 2,654.88 x 2,052.54 um, 5,449,247 um2
+     - 2,521.92 x 1,942.92 um, 4,899,889 um2
+   * - starting utilization (definition below)
+     - 62% (release 1.0's netlist)
+     - 68.9% (revision 3's netlist)
+   * - lane strips
+     - 2,146.2 um, 40 um gaps
+     - 2,050.2 um, 8 um gaps
+   * - centre strip
+     - 1,509.8 um, 40 um gaps, east end 170 um from the core's edge
+     - 1,549.8 um, 60 um gaps, east end 80 um from the core's edge
+   * - logic bands between the strips
+     - about 797 um high
+     - about 742 um high
+
+Outline. The core is a whole number of sites (0.48 um) and rows (3.78 um),
+so that no rounding moves the die over its goal: 5,212 sites by 508 rows
+give a die of 4,899,889 um2, while one more row (4,909,422 um2) or one more
+site (4,900,821 um2) would not meet it. The die-to-core margins are the
+released ones.
+
+Starting utilization. As for the released outline, it is the cell area of
+the synthesized netlist with every flip-flop counted as a scan flip-flop
+(14.5 um2 more each), plus the macros, over the core. Revision 3's netlist
+has 2,378,697 um2 of cells and 19,361 flip-flops, 2,659,432 um2 with scan;
+with the macros' 651,180 um2 that is 3,310,612 um2 of 4,803,980 um2, 68.9%.
+The floorplan check holds the derivative to 68.9% and the released layouts
+to 62%, each within one point.
+
+Row density. The flow cuts its rows around the macros and their 20 um
+halos, and the spare groups stand fixed in them. On those rows the legal
+placer counts the released outline's free row area at about 4.34 mm2 and
+the derivative's at about 3.90 mm2. The same cells, about 2.99 mm2 after
+the global route's repair, fill 68.8% of the released rows and 76.6% of
+the derivative's: the free area falls by about a quarter. The derivative
+gains about 0.07 mm2 of rows over a plain shrink of the released
+arrangement, by closing the lane strips' gaps.
+
+Macros. The arrangement follows the data flow, as in the released
+outline, and is set for the smaller core rather than scaled:
+
+- Each lane strip keeps its order from west to east, T1, T2, bank A and
+  bank B, flush with its edge (lane 0 south, lane 1 north), so samples
+  still enter beside the input buffers and each lane's engine lies between
+  its input buffers and its work banks. Each strip is still 2.05 mm long
+  and fits the 2.50 mm core, with about 450 um east of it for the register
+  block and the AXI4-Lite pins.
+- A lane strip's gaps lead only to the die's edge, so they carried neither
+  rows (the halos cover them) nor wires. They are 8 um wide instead of
+  40, which keeps the macros' own boundaries apart and shortens each strip
+  by 96 um.
+- The centre strip (noise macro, then the reorder pair) stays at mid
+  height with its pins facing north, toward the dealias unit and the
+  output register. Its gaps are the vertical channels between the two
+  logic bands, so they are 60 um wide instead of 40: at 8 and at 40 um
+  the global route overflowed in them.
+- The centre strip's east end is 80 um from the core's edge instead of
+  170. The east part of the released layout was well below its routing
+  capacity, while the lanes' multiplexer areas west of the centre strip
+  were its hottest places. So the region west of the centre strip, where
+  both lanes' data paths meet, keeps 872 um of its released 955 um, and
+  the logic bands give up height (742 um against 797) rather than that
+  width.
+
+Pins. The pins keep their released edges, layers and order, so that chip
+integration only places the block anew. The derivative places them from
+release 1.3's pin plan: each edge's pins start at the start of its region
+(the same regions as in the released outline, between the strips), keep
+their released spacing where the region is long enough, and give up an
+even share of the room beyond two tracks between neighbours where it is
+not (the west edge's to 93%, the north edge's to 90%). Sign-off holds the
+edges and order to release 1.3's layout.
+
+Power grid and feed points. The grid has the released layers, widths and
+pitches. The chip's TopMetal2 straps keep their pitch (integration notes,
+Power), so the derivative has its own feed points, where those straps
+cross its TopMetal1 straps: 330 for each of VDD and VSS.
+
+Spare cells. The spare grid keeps its pitch, reach and group contents:
+112 groups, every site within 182 um of one.
+
