@@ -400,7 +400,7 @@ rc-correlation: $(ROUTED)
 
 # against sign-off's slack too, where the layout's sign-off folder holds a run
 margins: $(ROUTED)
-	$(PYTHON) scripts/margin_schedule.py --settings flow/settings.tcl --flow $(LAYOUT_FLOW) \
+	$(PYTHON) scripts/margin_schedule.py $(foreach file,$(LAYOUT_SETTINGS),--settings $(file)) --flow $(LAYOUT_FLOW) \
 	    $(if $(filter eco,$(LAYOUT)),--eco $(ECO_FLOW)) \
 	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)

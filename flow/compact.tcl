@@ -30,3 +30,7 @@ set centre_east_gap 80.0
 # in its first routes. The margins of the stages are the released ones.
 set place_density 0.75
 set routability_target 0.85
+
+# Hold margin of every repair (ns). Sign-off read the derivative's slow-corner hold 0.1005 ns below the clock-tree
+# stage's (attempt 5), just over the released 0.1 ns that the margin schedule allows, so its repairs keep 0.11 ns.
+set hold_margin 0.11

@@ -97,7 +97,9 @@ def print_rows(title, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="a settings file (default flow/settings.tcl); a later one's values replace an earlier "
+                             "one's, as a derivative's own settings do")
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
     parser.add_argument("--signoff", type=Path, help="report.json of a sign-off run of the same layout")
     parser.add_argument("--eco", type=Path, help="an ECO's folder, whose global route and routed block take the "
@@ -115,10 +117,12 @@ def main():
         hold_stages[-1] = (hold_stages[-1][0], args.eco, args.eco_global_route)
         final = (FINAL[0], args.eco, args.eco_final)
 
-    settings = dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", args.settings.read_text(), re.M))
+    settings = {}
+    for path in args.settings or [Path("flow/settings.tcl")]:
+        settings.update(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", path.read_text(), re.M))
     for key in [key for _, _, key in STAGES] + ["hold_margin"]:
         if key not in settings:
-            fail(f"{args.settings} sets no {key}")
+            fail(f"{' and '.join(str(path) for path in args.settings or ['flow/settings.tcl'])} set no {key}")
     final_report = final[1] / f"{final[2]}_slack.txt"
     references = {
         "setup": [(final[0], read_slack(final_report, "setup"))],
