@@ -567,6 +567,11 @@ specification (Physical plan, Compact derivative). In the flow:
 - Placement density and the routability target are set again (0.75 and
   0.85), since the padded scan netlist alone fills about 70% of the
   derivative's rows at global placement.
+- Every repair keeps a hold margin of 0.11 ns instead of 0.1, since the
+  derivative's slow-corner hold falls by up to 0.1025 ns from the clock
+  tree and global route to sign-off. ``make margins LAYOUT=compact``
+  reads both settings files, so it holds the derivative to its own
+  margin.
 
 Remedies for the multiplexer areas. The lanes' multiplexers, where the
 pin-dense a22oi, nand4 and nor4 cells gather, were the released layout's

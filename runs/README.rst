@@ -235,3 +235,64 @@ routed layout.
      - 3,020,158 um2 of cells (ECO 2)
      - SIGNOFF PASS of all three, 30, 31 and 31 checks, nothing open;
        every own measurement passes; release 1.3
+   * - ``compact.rst`` attempt 1
+     - ec5f9ce, attempt 1's settings
+     - global route, stopped on overflow
+     - stopped
+     - 
+     - stopped
+     - 10
+     - not routed
+     - 76.4%, 2,978,599 um2 of cells
+     - centre-strip gaps of 8 um overflow; back to 40
+   * - ``compact.rst`` attempt 2
+     - ec5f9ce, attempt 2's settings
+     - detailed route, sign-off but ``drc``
+     - +0.169 (flow)
+     - 0
+     - +0.052 (flow)
+     - 0
+     - 0
+     - 76.0%, 2,955,170 um2
+     - sign-off ``frozen``: 244 pins out of the released order; pins from the plan
+   * - ``compact.rst`` attempt 3
+     - ec5f9ce, attempt 3's settings
+     - global route, stopped on overflow
+     - stopped
+     - 
+     - stopped
+     - 2
+     - not routed
+     - 76.9%, 3,000,880 um2
+     - centre strip's channels full; gaps 60 um
+   * - ``compact.rst`` attempt 4
+     - ec5f9ce, attempt 4's settings
+     - global route, stopped on overflow
+     - stopped
+     - 
+     - stopped
+     - 1
+     - not routed
+     - 75.8%, 2,948,839 um2
+     - one track in lane 1's band; routability target 0.85 (4b, density 0.72, not taken)
+   * - ``compact.rst`` attempt 5
+     - ec5f9ce
+     - detailed route, whole sign-off but the kit's extra DRC rules
+     - +0.354
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 76.6%, 2,985,279 um2
+     - FAIL: ``record`` (no row yet), ``ir`` (attempt 2's feed points);
+       margin schedule 0.5 ps over at slow-corner hold; hold margin 0.11
+   * - ``compact.rst`` attempt 6
+     - attempt 6's settings (``flow/compact.tcl``)
+     - detailed route
+     - +0.262 (flow)
+     - 0
+     - +0.047 (flow)
+     - 0
+     - 0
+     - 76.6%, 2,984,343 um2
+     - the derivative's layout; its sign-off is in the release record

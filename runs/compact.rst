@@ -15,8 +15,8 @@ stage's check, which writes its route guides first, so each attempt has a
 congestion map. The attempts were run again one by one from this commit's
 scripts with the settings that the table gives (each a copy of
 ``flow/compact.tcl`` with those lines changed, in a scratch build folder),
-and gave the figures below; the layout is the same byte for byte from
-either folder, as the last row shows.
+and gave the figures below; attempt 5's layout came out the same byte for
+byte from either folder.
 
 Attempts
 --------
@@ -89,7 +89,7 @@ detailed routing fills with ease.
      - 2,957,046
      - 76.0%
    * - 5
-     - attempt 4 with routability target 0.85 (``flow/compact.tcl``)
+     - attempt 4 with routability target 0.85
      - 6,633; 0
      - 97%
      - +0.443, 0
@@ -97,10 +97,21 @@ detailed routing fills with ease.
      - 0
      - 2,985,279
      - 76.6%
+   * - 6
+     - attempt 5 with a hold margin of 0.11 ns (``flow/compact.tcl``)
+     - 6,647; 0
+     - 98%
+     - +0.461, 0
+     - +0.106
+     - 0
+     - 2,984,343
+     - 76.6%
 
 Attempt 5, routed (``make compact``): setup +0.268 ns, hold +0.085 ns
-(slow) and +0.036 ns (fast) on the extracted layout, 0 router DRC markers,
-76.6% of the rows in cells; its sign-off is below.
+(slow) and +0.036 ns (fast) on the extracted layout, 0 router DRC markers.
+Attempt 6, routed: setup +0.262 ns, hold +0.126 ns (slow) and +0.047 ns
+(fast), 0 router DRC markers, 76.6% of the rows in cells. Its sign-off is
+in the release record.
 
 Attempt 1: the SRAM gaps
 ------------------------
@@ -170,7 +181,7 @@ Two changes were tried from attempt 4: a lower placement density (0.72,
 attempt 4b) and a lower routability target (0.85, attempt 5). Both ended
 with no overflow. Attempt 5 has the larger setup slack at global route
 (+0.443 against +0.406 ns) and the fewer first-route overflows (6,633
-against 7,400), so ``flow/compact.tcl`` takes it. The flow's area recovery,
+against 7,400), so the derivative takes it. The flow's area recovery,
 third in order, was not needed.
 
 .. figure:: compact-attempt4.png
@@ -179,14 +190,38 @@ third in order, was not needed.
 
 .. figure:: compact-attempt5.png
 
-   Attempt 5's global route, the derivative's (``make congestion-map
-   LAYOUT=compact``). The hottest places left are lane 0's band just
-   above its strip and the centre strip's gaps.
+   Attempt 5's global route. The hottest places left are lane 0's band
+   just above its strip and the centre strip's gaps.
 
-The global route of attempt 5 closes with little room: its first routes
-overflow by 6,633 tracks, which the router's extra rounds clear, and its
-tightest area is at 97%. Another netlist or setting may need the remedies
+The global route of attempts 5 and 6 closes with little room: its first
+routes overflow by about 6,600 tracks, which the router's extra rounds
+clear, and its tightest area is at 97 to 98%. Another netlist or setting may need the remedies
 again.
+
+Attempt 5's sign-off: the hold margin
+-------------------------------------
+
+Attempt 5's whole sign-off run (the kit's extra DRC rules left out, as at
+a release) passed every check but two. Setup was +0.354 ns, hold +0.032 ns
+at the fast corner, DRC 0 markers, LVS clean, power 119.9 mW. ``record``
+failed because ``runs/signoff.csv`` had no row for the new configuration
+yet, and ``ir`` because the feed points given to it were attempt 2's, one
+of whose VSS straps attempt 5's grid no longer has; the feed points were
+written again from the final grid.
+
+The margin schedule (``make margins LAYOUT=compact``) then failed on hold
+at the slow corner: the clock-tree stage read 0.173 ns and sign-off
+0.0725 ns, 0.1005 ns apart, and the global route 0.175 ns, 0.1025 ns
+apart, both just over the 0.1 ns hold margin of every repair. The
+derivative's slow-corner hold falls further from the clock tree to
+sign-off than the released layout's, so its repairs keep 0.11 ns
+(attempt 6), which the margin schedule then holds it to. The global route
+stayed without overflow, and setup at global route rose by 18 ps.
+
+.. figure:: compact-attempt6.png
+
+   Attempt 6's global route, the derivative's (``make congestion-map
+   LAYOUT=compact``).
 
 The derivative's layout
 -----------------------
@@ -198,7 +233,7 @@ The derivative's layout
    the north edge, the centre strip with its 60 um channels at mid height.
 
 Project steps on the derivative's final layout, each run by ``make STEP
-LAYOUT=compact`` on the layout of attempt 5:
+LAYOUT=compact`` on the layout of attempt 6:
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +247,12 @@ LAYOUT=compact`` on the layout of attempt 5:
    * - ``spares``
      - 112 groups, 1,568 spares all tied, worst site 181.4 um from a group
    * - ``insertion``
-     - latest ``clk`` sink 1.722 ns at the slow corner
+     - latest ``clk`` sink 1.716 ns at the slow corner
    * - ``clock-slew``
-     - worst 0.473 ns at the slow corner, at the ``clk_axi`` root's
+     - worst 0.442 ns at the slow corner, at the ``clk_axi`` root's
        input
    * - ``rc-correlation``
-     - 2.85% worst, 0.40% mean on the 1,000 worst paths, in a session
+     - 2.91% worst, 0.41% mean on the 1,000 worst paths, in a session
        of its own
    * - ``margins``, ``tm2-spacing``, ``tightenings``, ``reset-crossings``,
        ``scan-shift``, ``reset-sim``, ``views``, ``pin-plan``
