@@ -275,6 +275,16 @@ routed layout.
      - not routed
      - 75.8%, 2,948,839 um2
      - one track in lane 1's band; routability target 0.85 (4b, density 0.72, not taken)
+   * - ``compact.rst`` attempt 4b
+     - ec5f9ce, attempt 4's settings with density 0.72
+     - global route
+     - +0.406 (flow, global routes)
+     - 0
+     - +0.099 (flow, global routes)
+     - 0
+     - not routed
+     - 76.0%, 2,957,046 um2
+     - closes too, with less setup; not taken
    * - ``compact.rst`` attempt 5
      - ec5f9ce
      - detailed route, whole sign-off but the kit's extra DRC rules

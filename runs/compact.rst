@@ -182,7 +182,10 @@ attempt 4b) and a lower routability target (0.85, attempt 5). Both ended
 with no overflow. Attempt 5 has the larger setup slack at global route
 (+0.443 against +0.406 ns) and the fewer first-route overflows (6,633
 against 7,400), so the derivative takes it. The flow's area recovery,
-third in order, was not needed.
+third in order, was not needed: the derivative's global-route repair is
+the released one, which sizes no cell down, and on its 1,000 worst paths
+15 stages drive 150 um of routed wire or more from a cell of size 1, one
+at most on a path (11 to 15 on release 1.3's layouts).
 
 .. figure:: compact-attempt4.png
 
