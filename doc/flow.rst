@@ -33,14 +33,17 @@ Stages
    * - 1 floorplan
      - ``floorplan.tcl``
      - The frozen outline, rows and tracks. The outline was sized at 62%
-       with every flip-flop counted as a scan flip-flop.
+       with every flip-flop counted as a scan flip-flop; the derivative's
+       is given in sites and rows.
    * - 2 macros
      - ``macros.tcl``
      - The three SRAM strips, flush with the south and north core edges
-       and at mid height, with a 20 um halo and 40 um gaps.
+       and at mid height, with a 20 um halo and 40 um gaps (the
+       derivative: 8 um in the lane strips, 60 um in the centre strip).
    * - 3 pins
      - ``pins.tcl``
-     - Signal pins by edge as the specification gives them.
+     - Signal pins by edge as the specification gives them; the derivative
+       follows release 1.3's pin plan.
    * - 4 scan swap
      - ``scan_swap.tcl``
      - Every flip-flop becomes its scan twin before placement, so the
@@ -51,7 +54,8 @@ Stages
        block's supply pins.
    * - 6 global placement
      - ``global_place.tcl``
-     - Timing- and routability-driven placement at a density of 0.68.
+     - Timing- and routability-driven placement at a density of 0.68
+       (the derivative: 0.75, routability target 0.85).
        The pin-dense a22oi, nand4 and nor4 cells keep one free site
        beside them in this and every later placement step.
    * - 6 spares

@@ -479,3 +479,54 @@ with these differences:
   of one; the metal-only procedure above applies unchanged.
 - ``make views LAYOUT=compact`` writes its views into
   ``build/compact_views`` and checks them as described above.
+
+The derivative's port figures, on the same terms as release 1.3's above
+(``python3 scripts/port_table.py build/compact_views_logs`` after ``make
+views LAYOUT=compact``), in ns. Against release 1.3 at the slow corner the
+largest setup of the ``s_axi_`` inputs grew by 1.232 ns to 3.711 ns, all
+of it on ``s_axi_rready`` (the other AXI inputs need 0.42 ns at most, and
+``s_axi_rready``'s bound is 12.90 - 6.4 ns less the uncertainty), and the
+``smp_`` inputs' fell by 197 ps; the late clock-to-output of
+``smp_ready`` fell by 528 ps, of the ``mom_`` outputs by 329 ps and of the
+``s_axi_`` outputs by 215 ps. Sign-off's port budgets hold for every port
+at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 14 14
+
+   * - Ports
+     - Figure
+     - slow
+     - typical
+     - fast
+   * - ``smp_`` inputs
+     - setup / hold
+     - 0.258 / 1.045
+     - 0.094 / 0.671
+     - 0.018 / 0.450
+   * - ``mom_ready``
+     - setup / hold
+     - 1.024 / 0.746
+     - 0.591 / 0.513
+     - 0.348 / 0.383
+   * - ``s_axi_`` inputs
+     - setup / hold
+     - 3.711 / 1.128
+     - 2.083 / 0.715
+     - 1.219 / 0.477
+   * - ``smp_ready``
+     - clock-to-output, late / early
+     - 3.308 / 2.937
+     - 2.028 / 1.796
+     - 1.308 / 1.164
+   * - ``mom_`` outputs
+     - clock-to-output, late / early
+     - 2.346 / 1.906
+     - 1.493 / 1.218
+     - 1.011 / 0.829
+   * - ``s_axi_`` outputs
+     - clock-to-output, late / early
+     - 3.256 / 2.055
+     - 1.989 / 1.280
+     - 1.278 / 0.848

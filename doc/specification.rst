@@ -775,7 +775,7 @@ halos, and the spare groups stand fixed in them. On those rows the legal
 placer counts the released outline's free row area at about 4.34 mm2 and
 the derivative's at about 3.90 mm2. The same cells, about 2.99 mm2 after
 the global route's repair, fill 68.8% of the released rows and 76.6% of
-the derivative's: the free area falls by about a quarter. The derivative
+the derivative's: the free row area falls by a third. The derivative
 gains about 0.07 mm2 of rows over a plain shrink of the released
 arrangement, by closing the lane strips' gaps.
 
