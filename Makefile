@@ -293,7 +293,7 @@ $(eval $(call layout_stages,$(COMPACT_FLOW),$(COMPACT_ENV),--in $(COMPACT_SETTIN
 compact-place: $(COMPACT_FLOW)/8_place_report.stamp $(COMPACT_FLOW)/place.stamp
 compact-groute: $(COMPACT_FLOW)/11_global_route.stamp
 compact-route: $(COMPACT_FLOW)/12_detail_route.stamp
-compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(ECO2_DIR)/synth/synth.stamp
+compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(COMPACT_FLOW)/8_place_report.stamp $(ECO2_DIR)/synth/synth.stamp
 
 # the compact derivative's routed layout, at 4 um a pixel, for its record
 .PHONY: compact-picture
@@ -399,7 +399,8 @@ rc-correlation: $(ROUTED)
 	$(PYTHON) scripts/rc_correlation.py --pnr "$(PNR_RUN)" $(LAYOUT_STAGES) --kit $(KIT)
 
 # against sign-off's slack too, where the layout's sign-off folder holds a run
-margins: $(ROUTED)
+# the placement report stage gives the first reading, and a clean build of the routed layout alone lacks it
+margins: $(ROUTED) $(LAYOUT_FLOW)/8_place_report.stamp
 	$(PYTHON) scripts/margin_schedule.py $(foreach file,$(LAYOUT_SETTINGS),--settings $(file)) --flow $(LAYOUT_FLOW) \
 	    $(if $(filter eco,$(LAYOUT)),--eco $(ECO_FLOW)) \
 	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
