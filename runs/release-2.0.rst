@@ -1,0 +1,198 @@
+Release 2.0: the release run of 1d2a931
+=======================================
+
+Release 2.0 is to be release 1.3's three layouts (the revision-1 layout
+with its spare cells, ECO 1 on it and ECO 2 on ECO 1) rebuilt unchanged,
+and the compact derivative, revision 3 as a full-mask layout in a die of
+4,899,889 um2 (``runs/compact.rst``). A clean clone of commit 1d2a931, with
+an empty build folder and an empty ``HOME``, was built and judged by
+``make signoff SIGNOFF_OPTIONS=--release VERIFY_THREADS=8``. The run
+rebuilt all four layouts from the checkout and ran the four sign-off runs
+one after another, each beside the project's measurements of the layout
+before it, then the measurements of the derivative. The whole ``make
+signoff`` took 2 hours 6 minutes 27 seconds on the 15 cores and ended with
+exit status 2. Beside it ran only short scripts on the working build (the
+derivative's port table) and edits of the documents.
+
+Outcome:
+
+- All four sign-off runs ended SIGNOFF PASS with nothing open, and each
+  compared its figures with ``runs/signoff.csv`` and found them equal: the
+  three released configurations with the rows of release 1.3's
+  ``--record`` runs, and ``lonato_rvr_compact`` with the row of the
+  derivative's ``--record`` run of the same layout (every check but
+  ``drc``, on the working build of the same scripts). ``signoff/pending``
+  is empty.
+- ``make released-layouts`` found the rebuilt revision-1, ECO 1 and ECO 2
+  layouts equal to release 1.3's record: their routed DEFs byte for byte
+  (sha256 1acdba0b..., 87a0f0fa... and df399fd0...) and every GDS layer
+  below Metal1 shape for shape, after it had rejected copies with one cell
+  moved by a site.
+- Every project step passed on the three released layouts, and every one
+  but one on the derivative. The derivative's margin schedule (``make
+  margins LAYOUT=compact``) stopped at once: ``margin_schedule: FAIL
+  missing build/compact/flow/8_place_report_slack.txt``. ``make compact``
+  did not build the placement report stage, whose slack table is the
+  schedule's first reading; the working build had it from ``make
+  compact-place``. Commit 9628617 makes ``make compact`` build it and
+  ``make margins`` ask for it. It changes no stage's command or input, so
+  every stamp of the release run's build stayed up to date at 9628617.
+  ``make margins LAYOUT=compact`` at 9628617 on the release run's build
+  then passed against the release run's sign-off of the derivative (setup
+  and hold of every stage within its margin; hold margin 0.11 ns).
+
+So the run did not end clean, and release 2.0 is not declared: it needs
+one release run of 9628617 or later that ends with exit status 0. The
+layouts and the sign-off figures below are those that such a run rebuilds,
+since the build is the same.
+
+Each sign-off run, as ``scripts/measure_run.py`` recorded it. Peak memory
+is the resident memory of the run's whole process tree, summed every two
+seconds, and the runs beside it are not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Checks
+     - Wall time
+     - Peak memory
+     - Beside it
+   * - ``lonato_rvr`` (revision 1 with spares)
+     - 30 passed
+     - 23.8 min
+     - 35.5 GiB
+     - nothing
+   * - ``lonato_rvr_eco1``
+     - 31 passed
+     - 26.6 min
+     - 40.6 GiB
+     - revision 1's measurements
+   * - ``lonato_rvr_eco2``
+     - 31 passed
+     - 26.0 min
+     - 38.5 GiB
+     - ECO 1's measurements
+   * - ``lonato_rvr_compact``
+     - 31 passed
+     - 26.1 min
+     - 35.5 GiB
+     - ECO 2's measurements
+
+The derivative's sign-off run
+-----------------------------
+
+::
+
+    PASS  frozen       1 of 1 items passed, 642 s
+    PASS  power        4 of 4 items passed, 792 s
+    PASS  routing      6 of 6 items passed, 1034 s
+    PASS  ir           2 of 2 items passed, 1260 s
+    PASS  rtl          7 of 7 items passed, 1427 s
+    PASS  lvs          12 of 12 items passed, 1456 s
+    PASS  drc          3 of 3 items passed, 1549 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lonato_rvr_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+``frozen`` held the pins' edges and order to release 1.3's routed DEF
+(ECO 2's), and ``goals`` read a die of 4,899,888.8 um2 against 4,900,000.
+The three released runs ended ``SIGNOFF PASS lonato_rvr: 30 passed``,
+``SIGNOFF PASS lonato_rvr_eco1: 31 passed`` and ``SIGNOFF PASS
+lonato_rvr_eco2: 31 passed`` with the figures of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1 with spares
+     - ECO 1
+     - ECO 2
+     - Compact derivative
+   * - worst setup / hold slack, every mode and corner
+     - +0.312 / +0.053 ns
+     - +0.312 / +0.053 ns
+     - +0.312 / +0.053 ns
+     - +0.328 / +0.043 ns
+   * - power, sustained workload, typical corner
+     - 120.3 mW
+     - 120.4 mW
+     - 120.4 mW
+     - 119.9 mW
+   * - static IR drop, VDD / VSS
+     - 0.104% / 0.102%
+     - 0.104% / 0.102%
+     - 0.104% / 0.102%
+     - 0.117% / 0.089%
+   * - die area
+     - 5,449,247 um2
+     - 5,449,247 um2
+     - 5,449,247 um2
+     - 4,899,889 um2
+   * - cell area, wire length
+     - 3,017,861 um2, 8.372 m
+     - 3,020,158 um2, 8.386 m
+     - 3,020,158 um2, 8.386 m
+     - 3,014,622 um2, 8.081 m
+   * - synthesized cells (``files.synth``)
+     - 169,996
+     - 171,935
+     - 171,955
+     - 171,955
+   * - ``rtl``: compare points left to random runs
+     - 1,828 of 60,073
+     - 1,822 of 60,124
+     - 1,828 of 60,124
+     - 1,834 of 60,124
+   * - DRC (590 rules), LVS, antenna
+     - 0 markers, clean, 0
+     - 0 markers, clean, 0
+     - 0 markers, clean, 0
+     - 0 markers, clean, 0
+
+The release runs leave out the kit's extra DRC rules above 10,000 cells,
+as sign-off does, and they were not run on release 2.0's layouts.
+
+The derivative's project steps
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result in the release run
+   * - ``check``
+     - 0 missed; 19,473 of 19,473 scan flip-flops on a chain; the other
+       outline's utilization rejected first
+   * - ``feed-points``
+     - 330 points on each rail, equal to ``signoff/feed_points_compact.toml``
+   * - ``insertion``
+     - latest ``clk`` sink 1.716 ns (slow), 1.087 ns (typical), 0.741 ns
+       (fast)
+   * - ``clock-slew``
+     - worst 0.442 ns (slow corner, at the ``clk_axi`` root's input)
+   * - ``margins``
+     - stopped on the missing placement reading (above); passed at
+       9628617 on the same build
+   * - ``rc-correlation``
+     - 2.91% worst, 0.41% mean on the 1,000 worst paths, in a session of
+       its own
+   * - ``tm2-spacing``, ``tightenings``, ``reset-crossings``,
+       ``scan-shift``, ``reset-sim``
+     - pass
+   * - ``spares``
+     - 112 groups, 1,568 spares tied, 181.4 um at most
+   * - ``views``
+     - every view written and checked, after each check rejected its
+       broken copy
+   * - ``equiv``
+     - the synthesized and the routed netlist proved equal to revision 3
+       (197 s each)
+   * - ``stage-table``
+     - detailed route +0.262 / +0.047 ns (setup slow, hold fast), 76.6%,
+       0 router DRC; global route 6,647 tracks over after the first routes
+       and 0 at the end
+   * - ``congestion-map``, ``pin-plan``
+     - map written; the pin plan equals release 1.3's layout's
+
+The released layouts' project steps passed with release 1.3's figures.
