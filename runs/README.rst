@@ -306,3 +306,17 @@ routed layout.
      - 0
      - 76.6%, 2,984,343 um2
      - the derivative's layout; its sign-off is in the release record
+   * - ``release-2.0.rst``
+     - 1d2a931 (all four layouts)
+     - clean checkout, ``make signoff``, release run of the four layouts
+       one after another
+     - +0.328 (derivative), +0.312 (released)
+     - 0
+     - +0.043 (derivative), +0.053 (released)
+     - 0
+     - 0
+     - 76.6%, 3,014,622 um2 of cells (derivative)
+     - SIGNOFF PASS of all four, nothing open, records equal; released
+       layouts equal release 1.3's; the derivative's ``margins`` could not
+       run (missing prerequisite, fixed in 9628617); exit 2, release 2.0
+       not declared
