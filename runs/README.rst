@@ -320,3 +320,16 @@ routed layout.
        layouts equal release 1.3's; the derivative's ``margins`` could not
        run (missing prerequisite, fixed in 9628617); exit 2, release 2.0
        not declared
+   * - ``release-2.0.rst``
+     - 5aad3a1 (all four layouts)
+     - clean checkout, ``make signoff``, release run of the four layouts
+       one after another
+     - +0.328 (derivative), +0.312 (released)
+     - 0
+     - +0.043 (derivative), +0.053 (released)
+     - 0
+     - 0
+     - 76.6%, 3,014,622 um2 of cells (derivative)
+     - SIGNOFF PASS of all four, nothing open, records equal; released
+       layouts equal release 1.3's; every project step passed on all four
+       layouts; exit 0 in 2 h 11 min 20 s: release 2.0

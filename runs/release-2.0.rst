@@ -1,18 +1,17 @@
-Release 2.0: the release run of 1d2a931
+Release 2.0: the release run of 5aad3a1
 =======================================
 
-Release 2.0 is to be release 1.3's three layouts (the revision-1 layout
-with its spare cells, ECO 1 on it and ECO 2 on ECO 1) rebuilt unchanged,
-and the compact derivative, revision 3 as a full-mask layout in a die of
-4,899,889 um2 (``runs/compact.rst``). A clean clone of commit 1d2a931, with
-an empty build folder and an empty ``HOME``, was built and judged by
-``make signoff SIGNOFF_OPTIONS=--release VERIFY_THREADS=8``. The run
-rebuilt all four layouts from the checkout and ran the four sign-off runs
-one after another, each beside the project's measurements of the layout
-before it, then the measurements of the derivative. The whole ``make
-signoff`` took 2 hours 6 minutes 27 seconds on the 15 cores and ended with
-exit status 2. Beside it ran only short scripts on the working build (the
-derivative's port table) and edits of the documents.
+Release 2.0 is release 1.3's three layouts (the revision-1 layout with its
+spare cells, ECO 1 on it and ECO 2 on ECO 1) rebuilt unchanged, and the
+compact derivative, revision 3 as a full-mask layout in a die of 4,899,889
+um2 (``runs/compact.rst``). A clean clone of commit 5aad3a1, with an empty
+build folder and an empty ``HOME``, was built and judged by ``make signoff
+SIGNOFF_OPTIONS=--release VERIFY_THREADS=8``. The run rebuilt all four
+layouts from the checkout and ran the four sign-off runs one after another,
+each beside the project's measurements of the layout before it, then the
+measurements of the derivative. The whole ``make signoff`` took 2 hours 11
+minutes 20 seconds (7,880 s) on the 15 cores and ended with exit status 0.
+Nothing else ran on the machine beside it.
 
 Outcome:
 
@@ -28,23 +27,12 @@ Outcome:
   (sha256 1acdba0b..., 87a0f0fa... and df399fd0...) and every GDS layer
   below Metal1 shape for shape, after it had rejected copies with one cell
   moved by a site.
-- Every project step passed on the three released layouts, and every one
-  but one on the derivative. The derivative's margin schedule (``make
-  margins LAYOUT=compact``) stopped at once: ``margin_schedule: FAIL
-  missing build/compact/flow/8_place_report_slack.txt``. ``make compact``
-  did not build the placement report stage, whose slack table is the
-  schedule's first reading; the working build had it from ``make
-  compact-place``. Commit 9628617 makes ``make compact`` build it and
-  ``make margins`` ask for it. It changes no stage's command or input, so
-  every stamp of the release run's build stayed up to date at 9628617.
-  ``make margins LAYOUT=compact`` at 9628617 on the release run's build
-  then passed against the release run's sign-off of the derivative (setup
-  and hold of every stage within its margin; hold margin 0.11 ns).
+- Every project step passed on all four layouts, the derivative's margin
+  schedule among them (below).
 
-So the run did not end clean, and release 2.0 is not declared: it needs
-one release run of 9628617 or later that ends with exit status 0. The
-layouts and the sign-off figures below are those that such a run rebuilds,
-since the build is the same.
+So release 2.0 is signed off as the specification defines it. Every
+figure that sign-off reports equals that of the earlier release run of
+1d2a931 (below) but the simulator's run time; the layouts are the same.
 
 Each sign-off run, as ``scripts/measure_run.py`` recorded it. Peak memory
 is the resident memory of the run's whole process tree, summed every two
@@ -60,23 +48,23 @@ seconds, and the runs beside it are not in it.
      - Beside it
    * - ``lonato_rvr`` (revision 1 with spares)
      - 30 passed
-     - 23.8 min
-     - 35.5 GiB
+     - 25.2 min
+     - 34.9 GiB
      - nothing
    * - ``lonato_rvr_eco1``
      - 31 passed
-     - 26.6 min
-     - 40.6 GiB
+     - 27.3 min
+     - 40.4 GiB
      - revision 1's measurements
    * - ``lonato_rvr_eco2``
      - 31 passed
-     - 26.0 min
-     - 38.5 GiB
+     - 27.5 min
+     - 38.0 GiB
      - ECO 1's measurements
    * - ``lonato_rvr_compact``
      - 31 passed
-     - 26.1 min
-     - 35.5 GiB
+     - 26.6 min
+     - 37.6 GiB
      - ECO 2's measurements
 
 The derivative's sign-off run
@@ -84,13 +72,13 @@ The derivative's sign-off run
 
 ::
 
-    PASS  frozen       1 of 1 items passed, 642 s
-    PASS  power        4 of 4 items passed, 792 s
-    PASS  routing      6 of 6 items passed, 1034 s
-    PASS  ir           2 of 2 items passed, 1260 s
-    PASS  rtl          7 of 7 items passed, 1427 s
-    PASS  lvs          12 of 12 items passed, 1456 s
-    PASS  drc          3 of 3 items passed, 1549 s
+    PASS  frozen       1 of 1 items passed, 667 s
+    PASS  power        4 of 4 items passed, 891 s
+    PASS  routing      6 of 6 items passed, 1045 s
+    PASS  ir           2 of 2 items passed, 1374 s
+    PASS  rtl          7 of 7 items passed, 1444 s
+    PASS  lvs          12 of 12 items passed, 1494 s
+    PASS  drc          3 of 3 items passed, 1578 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS lonato_rvr_compact: 31 passed; not applicable: rebuilt, levels, faults
@@ -156,6 +144,8 @@ as sign-off does, and they were not run on release 2.0's layouts.
 The derivative's project steps
 ------------------------------
 
+All from the release run of 5aad3a1.
+
 .. list-table::
    :header-rows: 1
 
@@ -172,8 +162,11 @@ The derivative's project steps
    * - ``clock-slew``
      - worst 0.442 ns (slow corner, at the ``clk_axi`` root's input)
    * - ``margins``
-     - stopped on the missing placement reading (above); passed at
-       9628617 on the same build
+     - pass: every stage's setup and hold fell by less than its margin to
+       the extraction and to the sign-off run; the largest hold fall,
+       0.088 ns from global route to sign-off at the slow corner, against
+       the margin of 0.11 ns; the largest setup fall, 0.133 ns from global
+       route at the slow corner, against 0.35 ns
    * - ``rc-correlation``
      - 2.91% worst, 0.41% mean on the 1,000 worst paths, in a session of
        its own
@@ -187,7 +180,7 @@ The derivative's project steps
        broken copy
    * - ``equiv``
      - the synthesized and the routed netlist proved equal to revision 3
-       (197 s each)
+       (207 s and 205 s)
    * - ``stage-table``
      - detailed route +0.262 / +0.047 ns (setup slow, hold fast), 76.6%,
        0 router DRC; global route 6,647 tracks over after the first routes
@@ -196,3 +189,22 @@ The derivative's project steps
      - map written; the pin plan equals release 1.3's layout's
 
 The released layouts' project steps passed with release 1.3's figures.
+
+The earlier release run of 1d2a931
+----------------------------------
+
+The same command on a clean clone of 1d2a931 took 2 hours 6 minutes 27
+seconds and ended with exit status 2. All four sign-off runs ended
+SIGNOFF PASS with nothing open and with the figures above (``lonato_rvr``
+23.8 min and 35.5 GiB, ``lonato_rvr_eco1`` 26.6 min and 40.6 GiB,
+``lonato_rvr_eco2`` 26.0 min and 38.5 GiB, ``lonato_rvr_compact`` 26.1 min
+and 35.5 GiB), and the released layouts compared equal. Every project step
+passed on the three released layouts and every one but one on the
+derivative. The derivative's margin schedule (``make margins
+LAYOUT=compact``) stopped at once: ``margin_schedule: FAIL missing
+build/compact/flow/8_place_report_slack.txt``. ``make compact`` did not
+build the placement report stage, whose slack table is the schedule's
+first reading; the working build had it from ``make compact-place``.
+Commit 9628617 makes ``make compact`` build it and ``make margins`` ask for
+it. It changes no stage's command or input, so the run of 5aad3a1 rebuilt
+the same layouts, and its margin schedule passed.
