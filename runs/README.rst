@@ -333,3 +333,15 @@ routed layout.
      - SIGNOFF PASS of all four, nothing open, records equal; released
        layouts equal release 1.3's; every project step passed on all four
        layouts; exit 0 in 2 h 11 min 20 s: release 2.0
+   * - ``release-2.0.rst``, extra DRC rules
+     - 5aad3a1, the release run's build
+     - ``signoff run --only drc`` without ``--release``, all 862 rules,
+       on the derivative and on ECO 2's layout
+     -
+     -
+     -
+     -
+     - 0 (both)
+     -
+     - PASS on both (5,524 s and 6,191 s); a first ECO 2 run beside the
+       derivative's ran out of memory and failed

@@ -139,7 +139,17 @@ lonato_rvr_eco2: 31 passed`` with the figures of release 1.3.
      - 0 markers, clean, 0
 
 The release runs leave out the kit's extra DRC rules above 10,000 cells,
-as sign-off does, and they were not run on release 2.0's layouts.
+as sign-off does. After the release run, ``signoff run
+signoff/lonato_rvr_compact.toml -j 14 --only drc`` on the release run's
+build (the same GDS) ran all 862 of the kit's rules, the extra ones
+included, on the derivative and found 0 markers, in 5,524 s; its largest
+process peaked at 8.9 GiB resident. Density was not checked. The same
+check on ECO 2's layout, started beside it with 6 cores, ran the machine
+out of memory: the kernel ended one of its rule processes, and the check
+failed with ``klayout exited with -9`` after 3,102 s, before it had
+finished. Started again alone with 14 cores on the same build, it ran all
+862 rules on ECO 2's layout, release 1.3's final one, and found 0 markers
+in 6,191 s (largest process 9.4 GiB).
 
 The derivative's project steps
 ------------------------------
