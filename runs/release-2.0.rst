@@ -218,3 +218,19 @@ first reading; the working build had it from ``make compact-place``.
 Commit 9628617 makes ``make compact`` build it and ``make margins`` ask for
 it. It changes no stage's command or input, so the run of 5aad3a1 rebuilt
 the same layouts, and its margin schedule passed.
+
+CI after the release records
+----------------------------
+
+CI on a clean checkout of 50e6e6d, which changes only documents since
+5aad3a1, stopped after 467 s: the machine's disk was full, and the router
+could not write ECO 2's netlist database (``cannot write the database: No
+space left on device``), so the steps after it failed too. Nothing in the
+project was wrong. With the disk cleared, ``.ci/run`` on a clean clone of
+the same commit, with an empty build folder and an empty ``HOME``, passed
+all 34 steps in 1,317 s (21 minutes 57 seconds), alone on the machine. Its
+build folder peaked at 21.9 GiB (sampled every 30 s). ``.ci/run`` now reads
+the free space of the build folder's file system before anything else and
+stops at once below 28 GiB, with the free and needed figures; with
+``CI_BUILD_FREE_GIB=100000`` it stopped with exit status 1, and with the
+default it went on to ``make ci``.
