@@ -345,3 +345,16 @@ routed layout.
      -
      - PASS on both (5,524 s and 6,191 s); a first ECO 2 run beside the
        derivative's ran out of memory and failed
+   * - ``release-2.0.rst``, extra DRC rules
+     - 0c20b89's working build of the revision-1 and ECO 1 layouts, equal
+       to release 1.3's record
+     - ``signoff run --only drc`` without ``--release``, all 862 rules,
+       each alone
+     -
+     -
+     -
+     -
+     - 0 (both)
+     -
+     - PASS on both (5,831 s and 5,823 s, 9.1 and 9.4 GiB); the extra rules
+       have found 0 markers on all four layouts of release 2.0

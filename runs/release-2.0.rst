@@ -151,6 +151,15 @@ finished. Started again alone with 14 cores on the same build, it ran all
 862 rules on ECO 2's layout, release 1.3's final one, and found 0 markers
 in 6,191 s (largest process 9.4 GiB).
 
+The same check, each run alone with 14 cores, on the revision-1 and ECO 1
+layouts of the working build of 0c20b89, which ``make released-layouts``
+had just found equal to release 1.3's record (routed DEFs byte for byte,
+every GDS layer below Metal1 shape for shape), as release 2.0's are: all
+862 rules and 0 markers on each, in 5,831 s on revision 1 (``signoff run
+signoff/lonato_rvr.toml -j 14 --only drc``, peak 9.1 GiB resident) and
+5,823 s on ECO 1 (``signoff/lonato_rvr_eco1.toml``, peak 9.4 GiB). The
+extra rules have now found 0 markers on all four layouts of release 2.0.
+
 The derivative's project steps
 ------------------------------
 
