@@ -142,6 +142,71 @@ output and the scan outputs on the east edge above the centre strip, and
 AXI4-Lite on the north edge east of the north strip. The abstract view
 (LEF) of the hand-off gives exact positions.
 
+Metal fill
+----------
+
+The block's GDS carries no metal fill: its rows are filled with filler
+and decap cells, but no fill shapes are drawn on Metal1 to TopMetal2. The
+kit's density rules are chip rules, judged after fill, and sign-off leaves
+them out unless asked. Asked once, on the derivative's GDS (a trial
+configuration with the density rules on and the extra rules off, on the
+working build of f0da90c, whose derivative is release 2.0's), they found
+the block below every minimum global density of the routing layers and
+passed every maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density
+     - Minimum
+     - Area to add
+   * - Metal1
+     - 32.6%
+     - 35%
+     - 0.12 mm2
+   * - Metal2
+     - 13.0%
+     - 35%
+     - 1.08 mm2
+   * - Metal3
+     - 18.0%
+     - 35%
+     - 0.83 mm2
+   * - Metal4
+     - 14.4%
+     - 35%
+     - 1.01 mm2
+   * - Metal5
+     - 10.6%
+     - 35%
+     - 1.20 mm2
+   * - TopMetal1
+     - 7.3%
+     - 25%
+     - 0.87 mm2
+   * - TopMetal2
+     - 0% (nothing drawn)
+     - 25%
+     - 1.22 mm2
+
+Metal2 to Metal5 are also below 25% in all 24 of the 800 by 800 um
+windows, by up to 15.4 points (Metal5, 9.6%). Metal1's windows, the
+active and gate-poly densities and every maximum passed. The released
+layouts were not measured; they have the same cells, grid and router
+settings in a die 11% larger.
+
+So the chip's fill must cover the block's area on every metal layer,
+TopMetal2 included, beside the chip's TopMetal2 grid. The abstract view
+obstructs Metal1 to TopMetal1 over the whole outline (Abstract, below), so a
+fill step that keeps out of obstructions leaves the block's area empty
+there and the chip fails the density rules. Fill the merged GDS instead,
+keeping the kit's fill spacing to the block's shapes. The block's timing
+and IR-drop figures were signed off without fill: the coupling
+capacitance that fill adds is not in them, and the setup slack at the
+slow corner (+0.312 ns released, +0.328 ns for the derivative) is what
+remains to absorb it.
+
 Hand-off views
 --------------
 

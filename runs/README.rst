@@ -358,3 +358,16 @@ routed layout.
      -
      - PASS on both (5,831 s and 5,823 s, 9.1 and 9.4 GiB); the extra rules
        have found 0 markers on all four layouts of release 2.0
+   * - ``release-2.0.rst``, density before fill
+     - f0da90c's working build of the derivative, release 2.0's layout
+     - ``signoff run --only drc`` in a trial configuration with the kit's
+       density rules and without the extra rules
+     -
+     -
+     -
+     -
+     - 103 density markers, 0 of the 590 main rules
+     -
+     - FAIL as expected without fill: Metal1 to TopMetal2 below their
+       minimum global densities, Metal2 to Metal5 below 25% in every
+       800 um window; left to the chip's fill

@@ -243,3 +243,26 @@ the free space of the build folder's file system before anything else and
 stops at once below 28 GiB, with the free and needed figures; with
 ``CI_BUILD_FREE_GIB=100000`` it stopped with exit status 1, and with the
 default it went on to ``make ci``.
+
+The CI of f0da90c, the same way on a clean clone, passed all 34 steps in
+1,225 s (20 minutes 25 seconds), with one sign-off DRC run of the
+derivative beside it for about its first 9 minutes. Its build folder peaked at
+21.9 GiB.
+
+Density before fill
+-------------------
+
+Sign-off leaves the kit's density rules out unless a configuration asks
+for them, since they judge a chip after fill. A trial configuration, the
+derivative's with ``[decks] density = true`` and ``extra_rules = false``
+and not part of the project, ran ``--only drc`` on the derivative's GDS in
+the working build of f0da90c (``make compact`` up to date, the layout of
+release 2.0). It took 1,725 s (peak 7.7 GiB) and failed, as an unfilled
+block must: the 590 main rules and the maximum densities passed, and the
+block is below every minimum global density of Metal1 to TopMetal2
+(Metal1 32.6%, Metal2 13.0%, Metal3 18.0%, Metal4 14.4%, Metal5 10.6%
+against 35%; TopMetal1 7.3% and TopMetal2 0% against 25%), and Metal2 to
+Metal5 are below 25% in all 24 of the 800 um windows. The block's GDS has
+no metal fill, and ``doc/integration.rst`` (Metal fill) tells the chip to
+fill over it.
+
