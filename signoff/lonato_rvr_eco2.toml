@@ -90,12 +90,26 @@ output_ns = [0.0, 6.4]
 
 [[allow]]
 what = "constant_output"
-names = ["mom_data*"]
+names = [
+    "mom_data[0]", "mom_data[1]", "mom_data[2]", "mom_data[3]", "mom_data[4]", "mom_data[5]", "mom_data[6]", "mom_data[7]",
+    "mom_data[8]", "mom_data[9]", "mom_data[10]", "mom_data[11]", "mom_data[12]", "mom_data[13]", "mom_data[14]", "mom_data[15]",
+    "mom_data[16]", "mom_data[17]", "mom_data[18]", "mom_data[19]", "mom_data[20]", "mom_data[21]", "mom_data[22]", "mom_data[23]",
+    "mom_data[24]", "mom_data[25]", "mom_data[26]", "mom_data[27]", "mom_data[28]", "mom_data[29]", "mom_data[30]", "mom_data[31]",
+    "mom_data[32]", "mom_data[33]", "mom_data[34]", "mom_data[35]", "mom_data[36]", "mom_data[37]", "mom_data[38]", "mom_data[39]",
+    "mom_data[40]", "mom_data[41]", "mom_data[42]", "mom_data[43]", "mom_data[44]", "mom_data[45]", "mom_data[46]", "mom_data[47]",
+    "mom_data[48]", "mom_data[49]", "mom_data[50]", "mom_data[51]", "mom_data[52]", "mom_data[53]", "mom_data[54]", "mom_data[55]",
+    "mom_data[56]", "mom_data[57]", "mom_data[58]", "mom_data[59]", "mom_data[60]", "mom_data[61]", "mom_data[62]", "mom_data[63]",
+    "mom_data[64]", "mom_data[65]", "mom_data[66]", "mom_data[67]", "mom_data[68]", "mom_data[69]"
+]
 reason = "mom_data[69:0] are the moment beat's reserved zero bits (interface specification, Moment beat)"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata*"]
+names = [
+    "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"
+]
 reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says"
 
 # ECO 2 changes nets only: every cell of ECO 1's routed layout, fill included, stays as it was.
