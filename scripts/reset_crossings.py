@@ -12,6 +12,7 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\\\
 SCAN_PINS = {"SCD", "SCE"}
 RESET_PIN = "RESET_B"
 TIE_HIGH = {"1'b1", "1'h1"}
+CONSTANTS = TIE_HIGH | {"1'b0", "1'h0"}
 
 
 def net_name(text):
@@ -27,6 +28,10 @@ class Library:
         self.clocks = defaultdict(set)
         self.sequential = set()
         self.constant_high = set()
+        self.constant = set()
+        self.asynchronous = defaultdict(set)
+        self.gating = set()
+        self.gate_enables = defaultdict(set)
         for path in paths:
             self.read(path)
 
@@ -49,6 +54,10 @@ class Library:
                     self.sequential.add(cell)
                 if cell and "clock_gating_integrated_cell" in stripped:
                     self.sequential.add(cell)
+                    self.gating.add(cell)
+                match = re.match(r"(clear|preset)\s*:\s*\"([^\"]*)\"", stripped)
+                if cell and match:
+                    self.asynchronous[cell].update(re.findall(r"[A-Za-z_]\w*", match.group(2)))
                 if cell and pin:
                     match = re.match(r"direction\s*:\s*\"?(\w+)", stripped)
                     if match:
@@ -60,6 +69,10 @@ class Library:
                         self.clocks[cell].add(pin)
                     if re.match(r"function\s*:\s*\"1\"", stripped):
                         self.constant_high.add(cell)
+                    if re.match(r"function\s*:\s*\"[01]\"", stripped):
+                        self.constant.add(cell)
+                    if re.match(r"clock_gate_enable_pin\s*:\s*\"?true", stripped):
+                        self.gate_enables[cell].add(pin)
                 depth += stripped.count("{") - stripped.count("}")
                 if cell is not None and depth <= cell_depth:
                     cell = None
@@ -155,6 +168,52 @@ class Design:
         if net is None or self.tied_high(net):
             return None
         return net
+
+    def constant(self, net):
+        for _ in range(50):
+            if net in CONSTANTS:
+                return True
+            driver = self.driver.get(net)
+            if driver is None or self.is_sequential(driver[0]):
+                return False
+            if self.instances[driver[0]][0] in self.library.constant:
+                return True
+            inputs = self.input_pins(driver[0])
+            if len(inputs) != 1:
+                return False
+            net = inputs[0][1]
+        return False
+
+    def asynchronous_reset(self, name):
+        """The first non-constant net on an asynchronous set or reset pin, or None."""
+        cell, pins = self.instances[name]
+        pins_of_cell = self.library.asynchronous[cell]
+        for pin, net in sorted(pins.items()):
+            if pin in pins_of_cell and not self.constant(net):
+                return net
+        return None
+
+    def clock_gates(self, name):
+        """Clock gates on the way from an instance's clock pin to its clock port."""
+        gates = []
+        pin = self.clock_pin(name)
+        net = self.instances[name][1][pin] if pin else None
+        for _ in range(200):
+            driver = self.driver.get(net)
+            if driver is None:
+                break
+            source = driver[0]
+            if self.is_sequential(source):
+                if self.instances[source][0] not in self.library.gating:
+                    break
+                gates.append(source)
+                net = self.instances[source][1].get(self.clock_pin(source))
+                continue
+            inputs = self.input_pins(source)
+            if len(inputs) != 1:
+                break
+            net = inputs[0][1]
+        return gates
 
     def synchronizer_input(self, name):
         return self.synchronizer_of(name) is not None and ".stage1" in name
@@ -261,6 +320,73 @@ def data_loads(design, net):
     return found
 
 
+def kept_destinations(design, macros, pattern):
+    """Input pins of state that a reset keeps: every pin of the macros but their clocks, the data pins of the
+    registers that match the pattern, and the enables of the clock gates in front of those registers."""
+    library = design.library
+    pins = {"macro": [], "register": [], "gate": []}
+    found = set()
+    gates = set()
+    for name in sorted(design.instances):
+        cell = design.instances[name][0]
+        if cell in macros:
+            found.add(cell)
+            clocks = library.clocks[cell]
+            pins["macro"] += [(name, pin, net) for pin, net in design.input_pins(name)
+                              if pin not in clocks and bus_base(pin) not in clocks]
+        elif pattern and design.is_sequential(name) and cell not in library.gating and pattern.search(name):
+            skipped = SCAN_PINS | library.asynchronous[cell] | {design.clock_pin(name)}
+            pins["register"] += [(name, pin, net) for pin, net in design.input_pins(name) if pin not in skipped]
+            gates.update(design.clock_gates(name))
+    for gate in sorted(gates):
+        cell, connections = design.instances[gate]
+        pins["gate"] += [(gate, pin, net) for pin, net in connections.items() if pin in library.gate_enables[cell]]
+    missing = sorted(set(macros) - found)
+    if missing:
+        raise SystemExit(f"reset_crossings: no instance of {' '.join(missing)}")
+    if pattern and not pins["register"]:
+        raise SystemExit(f"reset_crossings: no register matches {pattern.pattern}")
+    return pins
+
+
+def asynchronous_sources(design, start, memo, resets):
+    """Registers behind a net, through logic only, whose asynchronous set or reset is not constant."""
+    stack = [(start, False)]
+    open_nets = set()
+    while stack:
+        net, expanded = stack.pop()
+        if net in memo:
+            continue
+        driver = design.driver.get(net)
+        if driver is None:
+            memo[net] = frozenset()
+            continue
+        name = driver[0]
+        if design.is_sequential(name):
+            if name not in resets:
+                resets[name] = design.asynchronous_reset(name)
+            memo[net] = frozenset([name]) if resets[name] else frozenset()
+            continue
+        inputs = [input_net for _, input_net in design.input_pins(name)]
+        if not expanded:
+            open_nets.add(net)
+            stack.append((net, True))
+            stack.extend((input_net, False) for input_net in inputs
+                         if input_net not in memo and input_net not in open_nets)
+            continue
+        memo[net] = frozenset().union(*(memo.get(input_net, frozenset()) for input_net in inputs))
+        open_nets.discard(net)
+    return memo[start]
+
+
+def pin_groups(pins):
+    counts = defaultdict(int)
+    for pin in pins:
+        name, _, pin_name = pin.rpartition("/")
+        counts[re.sub(r"\[\d+\]", "", name.split("$")[0]) + "/" + bus_base(pin_name)] += 1
+    return " ".join(group if count == 1 else f"{group} ({count})" for group, count in sorted(counts.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -268,6 +394,10 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="clock port, one a domain")
     parser.add_argument("--synchronizers", required=True, help="instance and module, a line each")
     parser.add_argument("--report", help="file for the list of crossing registers")
+    parser.add_argument("--kept-macro", action="append", default=[], metavar="CELL",
+                        help="memory cell whose contents every reset keeps")
+    parser.add_argument("--kept-registers", metavar="PATTERN",
+                        help="regular expression for the instance names of registers that every reset keeps")
     args = parser.parse_args()
 
     library = Library(args.lib)
@@ -347,6 +477,27 @@ def main():
             lines.append(f"{name}\t{design.instances[name][0]}\treset from {','.join(other)}\t"
                          f"read by {' '.join(sorted(readers))}")
 
+    # Registers with a non-constant asynchronous set or reset reach no pin of kept state through logic alone
+    kept = args.kept_macro or args.kept_registers
+    if kept:
+        pattern = re.compile(args.kept_registers) if args.kept_registers else None
+        destinations = kept_destinations(design, set(args.kept_macro), pattern)
+        memo = {}
+        resets = {}
+        reached = defaultdict(set)
+        for group in destinations.values():
+            for name, pin, net in group:
+                for source in asynchronous_sources(design, net, memo, resets):
+                    reached[source].add(f"{name}/{pin}")
+        for source in sorted(reached):
+            pins = reached[source]
+            origin = " ".join(sorted(reset_sources(design, resets[source], source_memo)))
+            reset = f"{resets[source]} (from {origin})" if origin else resets[source]
+            failures.append(f"{source} is reset asynchronously by {reset} and reaches {len(pins)} "
+                            f"pin{'' if len(pins) == 1 else 's'} of kept state: {pin_groups(pins)}")
+            lines.append(f"{source}\t{design.instances[source][0]}\tkept state\tasynchronous reset "
+                         f"{resets[source]}, reaches {' '.join(sorted(pins))}")
+
     if args.report:
         with open(args.report, "w") as report:
             report.write("# register\tcell\tdirection\treset\n")
@@ -355,6 +506,10 @@ def main():
     for direction in sorted(crossing):
         print(f"reset_crossings: registers launching {direction}: {crossing[direction]}")
     print(f"reset_crossings: registers reset from the other clock domain: {foreign_reset}")
+    if kept:
+        print(f"reset_crossings: pins of kept state: {len(destinations['macro'])} at macros, "
+              f"{len(destinations['register'])} at registers, {len(destinations['gate'])} at clock gate enables")
+        print(f"reset_crossings: registers reset asynchronously and reaching kept state: {len(reached)}")
     for text in failures[:40]:
         print(f"  {text}")
     if total == 0:
