@@ -20,7 +20,7 @@ CONSTRAINTS := --in constraints/flow.sdc --in constraints/func.sdc
 .PHONY: all kit synth floorplan place image check signoff-early ties cts groute route gds final \
 	insertion clock-slew rc-correlation margins tm2-spacing feed-points stage-table congestion-map tightenings views picture signoff \
 	reset-crossings spares base-layers FORCE
-all: place image check
+all: compact
 
 # kit set-up
 kit: $(KIT_DIR)/kit.stamp
@@ -193,7 +193,7 @@ eco-rewired: $(ECO_FLOW)/eco_5_detail_route.stamp
 	$(PYTHON) scripts/eco_rewired.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def > $(ECO_FLOW)/eco_rewired.txt
 	tail -1 $(ECO_FLOW)/eco_rewired.txt
 
-.PHONY: eco eco-route eco-picture eco-paths eco-rewired picture spares-picture
+.PHONY: eco eco-route eco-picture eco-paths eco-rewired spares-picture
 eco-route: $(ECO_FLOW)/eco_5_detail_route.stamp $(ECO_DIR)/synth/synth.stamp
 eco: eco-route $(ECO_FLOW)/gds.stamp
 
@@ -262,10 +262,6 @@ eco2-compare: $(ECO2_FLOW)/eco2_3_detail_route.stamp
 	@$(PYTHON) scripts/eco_def_diff.py $(ECO_FLOW)/final.def $(ECO2_FLOW)/final.def > $(ECO2_FLOW)/eco2_compare.txt; \
 	    status=$$?; cat $(ECO2_FLOW)/eco2_compare.txt; exit $$status
 
-# the README's picture of the routed layout of release 1.3 (ECO 2's), at 4 um a pixel
-picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
-	env QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO2_FLOW)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
-	    $(OPENROAD) -exit -no_init flow/image.tcl > $(ECO2_FLOW)/picture.log 2>&1
 
 # the spare groups of ECO 2's layout, with the spares that ECO 2 used in a colour of their own
 spares-picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
@@ -274,18 +270,38 @@ spares-picture: $(ECO2_FLOW)/eco2_3_detail_route.stamp
 	    $(OPENROAD) -gui -no_init flow/spares_image.tcl > $(ECO2_FLOW)/spares_picture.log 2>&1
 	grep '^spares_image' $(ECO2_FLOW)/spares_picture.log
 
-# Compact derivative (release 2.0): revision 3's netlist, synthesized whole as ECO 2's proof reference is, laid out
-# in a smaller outline by the same stage scripts, with the derivative's own figures in its settings file
+# Revision 4: the commit queue and synchronous resets at the noise macro's pins and the table enables. Its patches
+# in eco/rev4 are applied after revision 3's, and the result is synthesized whole.
+REV4_DIR := build/rev4
+REV4_SRC := $(REV4_DIR)/src
+REV4_PATCHES := $(ECO2_PATCHES) eco/rev4/rtl.patch $(wildcard eco/rev4/tb.patch) $(wildcard eco/rev4/model.patch)
+
+.PHONY: rev4-sources rev4-synth
+rev4-sources: $(REV4_DIR)/sources.stamp
+$(REV4_DIR)/sources.stamp: FORCE
+	@mkdir -p $(REV4_DIR)
+	@$(STAMP) $@ --in scripts/eco_sources.sh --list rtl/files.f --list tb/bench.f --in model/rvr_model.py \
+	    --in model/signals.py $(foreach patch,$(REV4_PATCHES),--in $(patch)) --log $(REV4_DIR)/sources.log \
+	    -- scripts/eco_sources.sh $(REV4_SRC) $(REV4_PATCHES)
+
+rev4-synth: $(REV4_DIR)/synth/synth.stamp
+$(REV4_DIR)/synth/synth.stamp: $(REV4_DIR)/sources.stamp $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(REV4_DIR)/synth
+	@$(STAMP) $@ --in tools/synth.tcl --in $(KIT) --list $(REV4_SRC)/files.f $(CONSTRAINTS) --log $(REV4_DIR)/synth/synth.log \
+	    -- $(SYNTH_RUN) $(KIT) $(REV4_SRC)/files.f constraints/flow.sdc $(REV4_DIR)/synth $(THREADS)
+
+# Revision 4's layout: its whole synthesis laid out in the compact outline of release 2.0 by the same stage scripts,
+# with the outline's own figures in its settings file
 COMPACT_DIR ?= build/compact
 COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_SETTINGS ?= flow/compact.tcl
 COMPACT_ENV := env FLOW_DIR=$(COMPACT_FLOW) LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
 COMPACT_SYNTH_FILES := lonato_rvr.v synchronizers.txt registers.tsv
 
-$(COMPACT_FLOW)/synth/synth.stamp: $(ECO2_DIR)/synth/synth.stamp FORCE
+$(COMPACT_FLOW)/synth/synth.stamp: $(REV4_DIR)/synth/synth.stamp FORCE
 	@mkdir -p $(COMPACT_FLOW)/synth
-	@$(STAMP) $@ $(foreach file,$(COMPACT_SYNTH_FILES),--in $(ECO2_DIR)/synth/$(file)) \
-	    -- cp $(foreach file,$(COMPACT_SYNTH_FILES),$(ECO2_DIR)/synth/$(file)) $(COMPACT_FLOW)/synth
+	@$(STAMP) $@ $(foreach file,$(COMPACT_SYNTH_FILES),--in $(REV4_DIR)/synth/$(file)) \
+	    -- cp $(foreach file,$(COMPACT_SYNTH_FILES),$(REV4_DIR)/synth/$(file)) $(COMPACT_FLOW)/synth
 
 $(eval $(call layout_stages,$(COMPACT_FLOW),$(COMPACT_ENV),--in $(COMPACT_SETTINGS)))
 
@@ -293,16 +309,17 @@ $(eval $(call layout_stages,$(COMPACT_FLOW),$(COMPACT_ENV),--in $(COMPACT_SETTIN
 compact-place: $(COMPACT_FLOW)/8_place_report.stamp $(COMPACT_FLOW)/place.stamp
 compact-groute: $(COMPACT_FLOW)/11_global_route.stamp
 compact-route: $(COMPACT_FLOW)/12_detail_route.stamp
-compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(COMPACT_FLOW)/8_place_report.stamp $(ECO2_DIR)/synth/synth.stamp
+compact: $(COMPACT_FLOW)/gds.stamp $(COMPACT_FLOW)/final.stamp $(COMPACT_FLOW)/8_place_report.stamp $(REV4_DIR)/synth/synth.stamp
 
-# the compact derivative's routed layout, at 4 um a pixel, for its record
-.PHONY: compact-picture
-compact-picture: $(COMPACT_FLOW)/12_detail_route.stamp
-	env QT_QPA_PLATFORM=offscreen LAYOUT=$(COMPACT_FLOW)/final.def PICTURE=runs/compact-layout.png RESOLUTION=4.0 \
+# the README's picture of revision 4's routed layout, at 4 um a pixel
+.PHONY: picture
+picture: $(COMPACT_FLOW)/12_detail_route.stamp
+	env QT_QPA_PLATFORM=offscreen LAYOUT=$(COMPACT_FLOW)/final.def PICTURE=doc/layout.png RESOLUTION=4.0 \
 	    $(OPENROAD) -exit -no_init flow/image.tcl > $(COMPACT_FLOW)/picture.log 2>&1
 
-# The measurements below judge ECO 1's layout unless LAYOUT names another: release (revision 1) or eco2.
-LAYOUT ?= eco
+# The measurements below judge revision 4's layout unless LAYOUT names another: release (revision 1), eco (ECO 1) or
+# eco2 (ECO 2), the released layouts of releases 1.3 and 2.0.
+LAYOUT ?= compact
 ifeq ($(LAYOUT),release)
 LAYOUT_DIR := $(FLOW_DIR)
 ROUTED := $(FLOW_DIR)/12_detail_route.stamp
@@ -343,9 +360,9 @@ LAYOUT_GDS := $(COMPACT_FLOW)/gds.stamp
 LAYOUT_STAGES := --flow $(COMPACT_FLOW)
 SIGNOFF_CONFIG := signoff/lonato_rvr_compact.toml
 SIGNOFF_OUT := build/signoff_compact
-LAYOUT_SYNTH := $(ECO2_DIR)/synth
-LAYOUT_RTL := $(ECO2_SRC)/files.f
-LAYOUT_ID := 52565203
+LAYOUT_SYNTH := $(REV4_DIR)/synth
+LAYOUT_RTL := $(REV4_SRC)/files.f
+LAYOUT_ID := 52565204
 VERIFY_DIR := $(COMPACT_DIR)/verify
 else
 $(error LAYOUT must be release, eco, eco2 or compact, not $(LAYOUT))
@@ -532,23 +549,60 @@ tm2-spacing: $(LAYOUT_GDS)
 # reset rules at the crossings between clk and s_axi_aclk, first on a small netlist and two broken copies of it
 RESET_CROSSINGS = $(PYTHON) scripts/reset_crossings.py \
 	    $$(sed -n "s/^set kit(lib,slow) {\(.*\)}/\1/p" $(KIT) | sed "s/[^ ]*/--lib &/g")
+# state that a reset keeps: the noise macro and the table flip-flops
+KEPT_STATE = --kept-macro RM_IHPSG13_1P_256x16_c2_bm_bist \
+	    --kept-registers '^u_regs\.(recovery|floor|snr|notch|code|window|rule)_table\['
+KEPT_TEST = --kept-macro RM_IHPSG13_1P_256x16_c2_bm_bist --kept-registers '^u_table\.entry\['
 reset-crossings: $(ROUTED)
 	@mkdir -p build/reset_crossings
 	@sed 's/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(high)/ launch (.CLK(clk_a), .D(launch_d), .RESET_B(a_reset_n)/' \
 	    tests/reset_crossings/good.v > build/reset_crossings/launch_async.v
 	@sed 's/ state_follow (.CLK(clk_b), .D(state_q), .RESET_B(a_reset_n)/ state_follow (.CLK(clk_b), .D(state_q), .RESET_B(b_reset_n)/' \
 	    tests/reset_crossings/good.v > build/reset_crossings/foreign_reader.v
-	@! cmp -s tests/reset_crossings/good.v build/reset_crossings/launch_async.v
-	@! cmp -s tests/reset_crossings/good.v build/reset_crossings/foreign_reader.v
+	@sed 's/ noise_read (.CLK(clk_a), .D(status_q), .RESET_B(high)/ noise_read (.CLK(clk_a), .D(status_q), .RESET_B(a_reset_n)/' \
+	    tests/reset_crossings/good.v > build/reset_crossings/macro_async.v
+	@sed 's/ table_write (.CLK(clk_a), .D(data_in), .RESET_B(high)/ table_write (.CLK(clk_a), .D(data_in), .RESET_B(a_reset_n)/' \
+	    tests/reset_crossings/good.v > build/reset_crossings/table_async.v
+	@sed 's/ gate_enable (.CLK(clk_a), .D(data_in), .RESET_B(high)/ gate_enable (.CLK(clk_a), .D(data_in), .RESET_B(a_reset_n)/' \
+	    tests/reset_crossings/good.v > build/reset_crossings/gate_async.v
+	@for netlist in launch_async foreign_reader macro_async table_async gate_async; do \
+	    ! cmp -s tests/reset_crossings/good.v build/reset_crossings/$$netlist.v || exit 1; \
+	done
 	$(RESET_CROSSINGS) tests/reset_crossings/good.v --clock clk_a --clock clk_b \
-	    --synchronizers tests/reset_crossings/synchronizers.txt
+	    --synchronizers tests/reset_crossings/synchronizers.txt $(KEPT_TEST)
 	@for netlist in launch_async foreign_reader; do \
 	    if $(RESET_CROSSINGS) build/reset_crossings/$$netlist.v --clock clk_a --clock clk_b \
 	        --synchronizers tests/reset_crossings/synchronizers.txt; then \
 	        echo "reset_crossings: $$netlist.v passed but breaks a rule"; exit 1; fi; \
 	done
+	@for case in macro_async:noise_read:u_noise/A_MEN table_async:table_write:u_table.entry/D \
+	        gate_async:gate_enable:entry_gate/GATE; do \
+	    netlist=$${case%%:*}; source=$$(echo $$case | cut -d: -f2); pin=$${case##*:}; \
+	    if $(RESET_CROSSINGS) build/reset_crossings/$$netlist.v --clock clk_a --clock clk_b \
+	        --synchronizers tests/reset_crossings/synchronizers.txt $(KEPT_TEST) > build/reset_crossings/$$netlist.log; then \
+	        echo "reset_crossings: $$netlist.v passed but breaks a rule"; exit 1; fi; \
+	    grep "^  $$source is reset asynchronously by a_reset_n .* of kept state: .*$$pin" build/reset_crossings/$$netlist.log || \
+	        { echo "reset_crossings: $$netlist.v failed without naming $$source at $$pin"; exit 1; }; \
+	done
 	$(RESET_CROSSINGS) $(LAYOUT_DIR)/final.v --clock clk --clock s_axi_aclk \
-	    --synchronizers $(LAYOUT_FLOW)/synth/synchronizers.txt --report $(LAYOUT_DIR)/reset_crossings.tsv
+	    --synchronizers $(LAYOUT_FLOW)/synth/synchronizers.txt --report $(LAYOUT_DIR)/reset_crossings.tsv $(KEPT_STATE)
+
+# Revision 3's synthesized netlist breaks the kept-state rule at the noise macro and the table flip-flops, which
+# revision 4 mends, and must fail with those sources named.
+.PHONY: reset-crossings-rev3
+reset-crossings-rev3: $(ECO2_DIR)/synth/synth.stamp
+	@mkdir -p build/reset_crossings
+	! $(RESET_CROSSINGS) $(ECO2_DIR)/synth/lonato_rvr.v --clock clk --clock s_axi_aclk \
+	    --synchronizers $(ECO2_DIR)/synth/synchronizers.txt $(KEPT_STATE) > build/reset_crossings/rev3.log
+	@for case in u_demod.noise_read:u_regs.u_noise.u_macro/A_MEN u_demod.noise_index:u_regs.u_noise.u_macro/A_ADDR \
+	        u_regs.command_valid:u_regs.u_noise.u_macro/A_MEN u_regs.command_issued:u_regs.u_noise.u_macro/A_MEN \
+	        u_regs.aw_held:u_regs.window_table/D u_regs.w_held:u_regs.window_table/D \
+	        u_regs.write_started:u_regs.window_table/D; do \
+	    source=$${case%%:*}; pin=$${case#*:}; \
+	    grep -E "^  $$source(\[[0-9]+\])?[$$].* of kept state: .*$$pin" build/reset_crossings/rev3.log > /dev/null || \
+	        { echo "reset_crossings: revision 3's netlist does not show $$source reaching $$pin"; exit 1; }; \
+	done
+	@tail -1 build/reset_crossings/rev3.log
 
 # the kit set-up's tightenings in the routed layout, first on two broken copies that must fail
 tightenings: $(ROUTED)
@@ -604,15 +658,11 @@ congestion-map: $(LAYOUT_FLOW)/11_global_route.stamp
 stage-table: $(LAYOUT_FLOW)/12_detail_route.stamp $(LAYOUT_FLOW)/8_place_report.stamp
 	$(PYTHON) scripts/stage_table.py --flow $(LAYOUT_FLOW) --source "layout of commit $$(git rev-parse --short HEAD)"
 
-# Every level from the checkout to GDS, the four layouts (revision 1 with its spare cells, ECO 1, ECO 2 and the
-# compact derivative), the whole sign-off run of each and the project's own measurements of each. The sign-off runs
-# go one after another, each beside the measurements of the layout before it, and each records its wall time and
-# peak memory. Each step runs even if one before it failed, and the target fails if any did.
-# SIGNOFF_OPTIONS=--release runs the release bars.
+# Every level from the checkout to GDS of revision 4's layout, its whole sign-off run and the project's own
+# measurements of it, the sign-off run beside the measurements. Each step runs even if one before it failed, and
+# the target fails if any did. SIGNOFF_OPTIONS=--release runs the release bars.
 SIGNOFF_STEPS := check feed-points insertion clock-slew margins rc-correlation tm2-spacing spares scan-shift \
 	reset-sim reset-crossings tightenings views equiv
-RELEASE_ONLY_STEPS := stage-table congestion-map
-ECO2_ONLY_STEPS := base-layers eco2-compare eco2-tests released-layouts
 COMPACT_ONLY_STEPS := stage-table congestion-map pin-plan
 MEASURED_SIGNOFF = $(PYTHON) scripts/measure_run.py --record build/$(2).measure --label $(1) -- \
 	signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS) --out build/$(2)
@@ -625,33 +675,17 @@ for step in $(3); do \
 done
 endef
 
-# $(call background_signoff,NAME,FOLDER): a sign-off run in the background, its log and status kept
-define background_signoff
-rm -f build/$(2).status; \
-{ $(call MEASURED_SIGNOFF,$(1),$(2)) > build/$(2).log 2>&1; echo $$? > build/$(2).status; } & \
-signoff_run=$$!
-endef
-
-define collect_signoff
-wait $$signoff_run; \
-echo "=== $(1): sign-off"; cat build/$(2).log; \
-[ "$$(cat build/$(2).status)" = 0 ] || status=1
-endef
-
-signoff: final gds place eco eco2 compact
+signoff: compact
 	@status=0; \
-	$(call MEASURED_SIGNOFF,lonato_rvr,signoff) || status=1; \
-	$(call background_signoff,lonato_rvr_eco1,signoff_eco1); \
-	$(call steps,release,revision 1,$(SIGNOFF_STEPS) $(RELEASE_ONLY_STEPS)); \
-	$(call collect_signoff,ECO 1,signoff_eco1); \
-	$(call background_signoff,lonato_rvr_eco2,signoff_eco2); \
-	$(call steps,eco,ECO 1,$(SIGNOFF_STEPS)); \
-	$(call collect_signoff,ECO 2,signoff_eco2); \
-	$(call background_signoff,lonato_rvr_compact,signoff_compact); \
-	$(call steps,eco2,ECO 2,$(SIGNOFF_STEPS) $(ECO2_ONLY_STEPS)); \
-	$(call collect_signoff,compact derivative,signoff_compact); \
-	$(call steps,compact,compact derivative,$(SIGNOFF_STEPS) $(COMPACT_ONLY_STEPS)); \
-	cat build/signoff.measure build/signoff_eco1.measure build/signoff_eco2.measure build/signoff_compact.measure; \
+	rm -f build/signoff_compact.status; \
+	{ $(call MEASURED_SIGNOFF,lonato_rvr_compact,signoff_compact) > build/signoff_compact.log 2>&1; \
+	    echo $$? > build/signoff_compact.status; } & \
+	signoff_run=$$!; \
+	$(call steps,compact,revision 4,$(SIGNOFF_STEPS) $(COMPACT_ONLY_STEPS)); \
+	wait $$signoff_run; \
+	echo "=== revision 4: sign-off"; cat build/signoff_compact.log; \
+	[ "$$(cat build/signoff_compact.status)" = 0 ] || status=1; \
+	cat build/signoff_compact.measure; \
 	exit $$status
 
 # the surviving mutants change no output: formal proofs and a four-state run of the engine
@@ -666,18 +700,19 @@ signoff-early: $(LAYOUT_FLOW)/8_detail_place.stamp
 	signoff run $(EARLY_CONFIG) --early $(LAYOUT_FLOW)/8_detail_place.def \
 	    --out build/signoff_early$(if $(filter compact,$(LAYOUT)),_compact)
 
-# The derivative's pin plan against release 1.3's layout, first a copy with two pins swapped, which must fail
+# Revision 4's pins against the pin plan (edges, layers, shapes and order along each edge), first a copy of the plan
+# with two pins swapped, which must fail. The plan holds release 1.3's pins.
 .PHONY: pin-plan
-pin-plan: $(ECO2_FLOW)/eco2_3_detail_route.stamp
+pin-plan: $(COMPACT_FLOW)/12_detail_route.stamp
 	@mkdir -p build/pin_plan
 	@awk '/^west / {n++} n == 2 && /^west / && !done {held = $$0; done = 1; next} {print} \
 	    held != "" && /^west / {print held; held = ""}' \
 	    flow/pin_plan.txt > build/pin_plan/swapped.txt
 	@! cmp -s flow/pin_plan.txt build/pin_plan/swapped.txt
-	@if $(PYTHON) scripts/pin_plan.py --def $(ECO2_FLOW)/final.def --check build/pin_plan/swapped.txt \
+	@if $(PYTHON) scripts/pin_plan.py --def $(COMPACT_FLOW)/final.def --order --check build/pin_plan/swapped.txt \
 	    > build/pin_plan/swapped.log 2>&1; then echo "pin_plan: a plan with two pins swapped passed"; exit 1; fi
 	@echo "pin_plan: rejected a plan with two pins swapped: $$(tail -1 build/pin_plan/swapped.log)"
-	$(PYTHON) scripts/pin_plan.py --def $(ECO2_FLOW)/final.def --check flow/pin_plan.txt
+	$(PYTHON) scripts/pin_plan.py --def $(COMPACT_FLOW)/final.def --order --check flow/pin_plan.txt
 
 FORCE:
 

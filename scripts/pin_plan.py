@@ -3,7 +3,8 @@
 
 A derivative in another outline places its pins from the released layout's plan (flow/pins.tcl), so that the
 chip sees the same pins on the same edges in the same order. The plan is generated from the released routed DEF;
---check compares a committed plan with the one that the DEF gives and fails on any difference.
+--check compares a committed plan with the one that the DEF gives and fails on any difference, and with --order
+leaves out each pin's place along its edge, for a layout in another outline.
 """
 
 import argparse
@@ -66,6 +67,7 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("-o", "--output", type=Path)
     action.add_argument("--check", type=Path, help="a committed plan that must equal the DEF's")
+    parser.add_argument("--order", action="store_true", help="compare edges, layers, shapes and order, not places")
     parser.add_argument("--source", default="", help="the layout the plan comes from, for the header")
     args = parser.parse_args()
 
@@ -79,11 +81,15 @@ def main():
     if not args.check.is_file():
         fail(f"missing {args.check}")
     committed = [line for line in args.check.read_text().splitlines() if line and not line.startswith("#")]
+    if args.order:
+        committed = [" ".join(line.split()[:3] + line.split()[4:]) for line in committed]
+        lines = [" ".join(line.split()[:3] + line.split()[4:]) for line in lines]
     if committed != lines:
         differing = [f"{a!r} against {b!r}" for a, b in zip(committed, lines) if a != b]
         fail(f"{args.check} differs from {args.def_path}: {len(committed)} and {len(lines)} pins"
              + (f", first {differing[0]}" if differing else ""))
-    print(f"pin_plan: PASS {args.check} equals the plan of {args.def_path} ({len(lines)} pins)")
+    what = "edges, layers, shapes and order" if args.order else "plan"
+    print(f"pin_plan: PASS {args.check} equals the {what} of {args.def_path} ({len(lines)} pins)")
 
 
 if __name__ == "__main__":

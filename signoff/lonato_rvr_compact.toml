@@ -1,21 +1,21 @@
-# Lonato-RVR compact derivative sign-off configuration: revision 3 (ECO 2's function) as a full-mask layout in an
-# outline 10% smaller than the released one. Its limits are the block's with the derivative's die-area goal; the
-# patched RTL and testbench are built by make eco2-sources, and the layout by make compact.
+# Lonato-RVR revision 4 sign-off configuration: revision 4 as a full-mask layout in the compact outline, 10% smaller
+# than release 1.3's. Its limits are the block's with the compact outline's die-area goal; the patched RTL and
+# testbench are built by make rev4-sources, and the layout by make compact.
 include = ["signoff/lonato_rvr_compact.limits.toml", "signoff/feed_points_compact.toml"]
 name = "lonato_rvr_compact"
-design = "eco/rev3/design.json"
+design = "eco/rev4/design.json"
 
 patience = 3
 
 related_clocks = [["clk", "clk_axi"]]
 
-# the derivative's output folder; a run on a copied layout names its own with -D flow=...
+# the layout's output folder; a run on a copied layout names its own with -D flow=...
 [vars]
 flow = "build/compact/flow"
 
 [files]
-# revision 3's RTL synthesized whole, the netlist that the derivative was laid out from
-synth = "build/eco2/synth/lonato_rvr.v"
+# revision 4's RTL synthesized whole, the netlist that the layout was made from
+synth = "build/rev4/synth/lonato_rvr.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
@@ -110,9 +110,3 @@ names = [
     "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"
 ]
 reason = "no register holds more than 16 bits, so s_axi_wdata[31:16] is ignored as the interface specification says"
-
-# Pin sides and order stay as released, so that chip integration only places the block anew: the pins' edges and
-# their order along each edge are held to release 1.3's layout (ECO 2's). Shapes, outline and cells differ.
-[frozen]
-start = "build/eco2/flow/final.def"
-keep = ["pin_order"]
