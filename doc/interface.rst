@@ -1,15 +1,18 @@
 Lonato-RVR interface specification
 ==================================
 
-This is what the block shows at its ports and registers, in three
-revisions. Revision 1 is release 1.0, and revision 2 (release 1.1) adds the
+This is what the block shows at its ports and registers, in four revisions.
+Revision 1 is release 1.0, and revision 2 (release 1.1) adds the
 ``CENSORED_GATES`` register and changes ``ID``. Revision 3 censors a weak
-trip whose power ratio equals ``RECOVERY_LIMIT``, which revision 2
-recovers, and changes ``ID``. Nothing else differs between them: ports,
-beats, order, latency and throughput are the same. Arithmetic,
-schedule and reset rules are in the specification (``doc/specification.rst``).
-A transfer on a valid/ready pair happens at a rising edge of its clock at
-which both are high.
+trip whose power ratio equals ``RECOVERY_LIMIT``, which revision 2 recovers,
+and changes ``ID``. Revision 4 carries out every commit written to
+``CONTROL``, where revisions 1 to 3 ignore one written while another is
+pending, keeps a noise or table entry whole when a reset meets a write of
+it, and changes ``ID``. Nothing else differs between them: ports, beats,
+order, latency and throughput are the same. Arithmetic, schedule and reset
+rules are in the specification (``doc/specification.rst``). A transfer on a
+valid/ready pair happens at a rising edge of its clock at which both are
+high.
 
 Ports
 -----
@@ -160,7 +163,8 @@ Moment beat
    * - 107
      - ``weak_censored``
      - a weak trip was found above the floor but the power ratio was over
-       the recovery limit, or equal to it in revision 3 (0 on weak beats)
+       the recovery limit, or equal to it in revisions 3 and 4 (0 on weak
+       beats)
    * - 106
      - ``below_noise``
      - power under the noise test
@@ -190,7 +194,8 @@ g, in weak-beat order, and should hold every strong beat to gate order.
 Latency. A strong beat leaves within 80 ``clk`` cycles of its gate's 32nd
 beat whenever ``mom_ready`` has been high since the gate's first beat.
 Throughput is one gate per 32 cycles for single-trip gates and one per 96
-cycles at most for recovered gates, sustained.
+cycles at most for recovered gates, sustained. A mix takes at most 96
+cycles for each recovered gate and 32 for each other gate.
 
 Registers
 ---------
@@ -214,17 +219,19 @@ domain.
      - RO
      - register
      - 0x52565201 in revision 1, 0x52565202 in revision 2, 0x52565203 in
-       revision 3
+       revision 3, 0x52565204 in revision 4
    * - 0x004
      - ``CONTROL``
      - WO
      - register
-     - bit 0 ``COMMIT``: 1 requests a commit; reads 0
+     - bit 0 ``COMMIT``: each write of 1 requests a commit (specification,
+       Tables and banks); reads 0
    * - 0x008
      - ``STATUS``
      - RO
      - register
-     - bit 0 ``CURRENT_BANK``, bit 1 ``COMMIT_PENDING``, bit 2 ``BUSY``
+     - bit 0 ``CURRENT_BANK``, bit 1 ``COMMIT_PENDING`` (a commit is
+       written and not yet made), bit 2 ``BUSY``
        (a commit is pending or a gate still uses the idle bank), bit 3
        ``CORE_RESET`` (the core is in reset as the register block sees it)
    * - 0x00C
@@ -237,7 +244,8 @@ domain.
      - RW banked
      - register
      - bits 11:0, unsigned, 1/256 octave. A weak trip whose log power ratio
-       equals it is recovered in revisions 1 and 2 and censored in revision 3
+       equals it is recovered in revisions 1 and 2 and censored in revisions
+       3 and 4
        (specification, Decision)
    * - 0x014
      - ``WEAK_FLOOR``
@@ -258,7 +266,7 @@ domain.
      - ``CENSORED_GATES``
      - RO
      - core
-     - revisions 2 and 3: bits 15:0, gates whose strong beat left with
+     - revisions 2 to 4: bits 15:0, gates whose strong beat left with
        ``weak_censored`` set since the core reset, saturating (see
        `Censored-gate count`_); in revision 1 an address not listed
    * - 0x100 + 4i
@@ -283,10 +291,11 @@ domain.
      - bits 15:0, noise power per sample of range segment i, in LSB^2 of
        the input
 
-Write data bits above a field are ignored. Reset values: ``CONTROL`` and
-``STATUS.COMMIT_PENDING`` 0, ``CURRENT_BANK`` 0 (core reset),
-``DROPPED_GATES`` 0 (core reset), and in revisions 2 and 3 ``CENSORED_GATES`` 0
-(core reset). The tables have no reset value.
+Write data bits above a field are ignored. Reset values: ``CONTROL`` 0,
+``STATUS.COMMIT_PENDING`` 0 (register reset, which a core reset leaves),
+``CURRENT_BANK`` 0 (core reset), ``DROPPED_GATES`` 0 (core reset), and in
+revisions 2 to 4 ``CENSORED_GATES`` 0 (core reset). The tables have no
+reset value.
 
 Responses
 ~~~~~~~~~
@@ -299,7 +308,7 @@ Responses
      - Response
      - Effect
    * - an address not listed, or a write to ``ID``, ``STATUS``,
-       ``DROPPED_GATES`` or (revisions 2 and 3) ``CENSORED_GATES``
+       ``DROPPED_GATES`` or (revisions 2 to 4) ``CENSORED_GATES``
      - SLVERR
      - none; reads return 0
    * - read of ``CONTROL``
@@ -311,6 +320,10 @@ Responses
    * - banked write while ``STATUS.BUSY``
      - SLVERR
      - none
+   * - write of 1 to ``CONTROL.COMMIT`` while two commits are pending
+       (revision 4)
+     - SLVERR
+     - none
    * - core register access while the core is in reset
      - SLVERR
      - none; reads return 0
@@ -320,16 +333,17 @@ Responses
 
 Transfers. The slave takes the write address and write data in either
 order or together, and answers on B once it has both. It handles one write
-and one read at a time. When a write and a read become complete in the
-same ``s_axi_aclk`` cycle, the write is performed first, so a read of the
-same address returns the new value. Access time to core registers depends
-on the noise macro's traffic but is at most 8 ``s_axi_aclk`` cycles from the
-handshake to the response.
+and one read at a time. Accesses are performed in the order in which they
+become complete. When a write and a read become complete in the same
+``s_axi_aclk`` cycle, the write is performed first, so a read of the same
+address returns the new value. Access time to core registers depends on
+the noise macro's traffic but is at most 8 ``s_axi_aclk`` cycles from the
+handshake to the response. Register-domain accesses take at most 3.
 
 Censored-gate count
 ~~~~~~~~~~~~~~~~~~~
 
-Revisions 2 and 3. ``CENSORED_GATES`` counts a gate when its strong beat is
+Revisions 2 to 4. ``CENSORED_GATES`` counts a gate when its strong beat is
 transferred on ``mom_`` (``mom_valid`` and ``mom_ready`` high at a ``clk``
 edge) with ``weak_censored`` (bit 107) set. Weak beats carry
 ``weak_censored`` = 0 and are never counted. The count stops at 0xFFFF, is

@@ -11,15 +11,20 @@ formats and registers are given in the interface specification
 (``doc/interface.rst``); this document gives the function, the arithmetic
 to the bit, the schedule, the clocks and resets, and the physical plan.
 
-Three revisions are described. Revision 1 is release 1.0; revision 2
-(release 1.1, made as an ECO on release 1.0's layout) adds the
-``CENSORED_GATES`` count and changes ``ID``. Revision 3 (ECO 2, a change of
-revision 2's layout in metal only) censors a weak trip whose power ratio
-equals ``RECOVERY_LIMIT``, which revisions 1 and 2 recover, and changes
-``ID``. Each revision changes nothing else. Release 2.0 adds the compact
-derivative: revision 3 as a full-mask layout in an outline 10% smaller
-than the released one (Physical plan, Compact derivative), with the same
-function, ports, clocks, modes and limits.
+Four revisions are described. Revision 1 is release 1.0; revision 2 (release
+1.1, made as an ECO on release 1.0's layout) adds the ``CENSORED_GATES``
+count and changes ``ID``. Revision 3 (ECO 2, a change of revision 2's layout
+in metal only) censors a weak trip whose power ratio equals
+``RECOVERY_LIMIT``, which revisions 1 and 2 recover, and changes ``ID``.
+Revision 4 carries out every commit written to ``CONTROL``, where revisions
+1 to 3 ignore one written while another is pending, resets the flip-flops
+that drive the noise macro's pins and the table write enables synchronously,
+and changes ``ID``. Each revision changes nothing else. Release 2.0 added
+revision 3 as a full-mask layout in an outline 10% smaller than the
+released one. Revision 4 is laid out in full, from its own synthesis, in
+that compact outline (Physical plan, Compact outline) with the same ports,
+clocks, modes and limits. It is the one layout handed off, and it will be
+release 3.0.
 
 Every rule that verification needs is stated once, here or in the
 interface specification. The reference model (``model/``) implements this
@@ -104,16 +109,18 @@ exactly 32 beats with ``smp_last`` on the 32nd and only there.
 - A 32nd beat without ``smp_last`` makes a long gate. Its further beats are
   accepted and discarded up to and including the next ``smp_last``.
 
-A short or long gate produces no output. It is counted in
-``DROPPED_GATES`` and its lane and table bank are released. Note that after
-a reset in mid-gate the rest of the interrupted gate (1 to 31 beats) is a
-short gate and is dropped by this rule, so no beat is discarded by a
-separate rule.
+A short or long gate produces no output. It is counted in ``DROPPED_GATES``
+within 3 ``clk`` cycles of the beat that ends it (its last beat, or the 32nd
+of a long gate), or of its admission if its first beat still waits, and its
+lane and table bank are released. Note that after a reset in mid-gate the
+rest of the interrupted gate (1 to 31 beats) is a short gate and is dropped
+by this rule, so no beat is discarded by a separate rule.
 
 The demodulator admits a gate at its first beat. The tag, the table bank
 (the current bank, see `Tables and banks`_) and the noise entry are taken at
-that beat. A first beat waits in the skid buffer, with ``smp_ready`` low
-once the buffer is full, until all of these hold:
+admission, when the first beat is passed to its lane. A first beat waits in
+the skid buffer, with ``smp_ready`` low once the buffer is full (the waiting
+first beat and 2 more), until all of these hold:
 
 - a lane is ready to load (see `Lane schedule`_); lane 0 is preferred;
 - fewer than N = 24 gates are admitted whose strong beat has not left the
@@ -123,8 +130,7 @@ once the buffer is full, until all of these hold:
 Beats 2 to 32 of a gate are passed to its lane as they arrive, one per
 cycle at most. The noise entry is read from the noise macro at index
 ``smp_tag[11:4]`` (the range segment). The gate sees the entry as it is
-when the demodulator reads it, within 3 cycles after the first beat is
-accepted.
+when the demodulator reads it, within 3 cycles after admission.
 
 A gate is given its reorder slot when its 32nd beat is accepted with
 ``smp_last``. Slots are given in gate order (slot = gate number modulo 256).
@@ -198,21 +204,21 @@ entry, ``Ls = lg(S[s])``, ``Lw = lg(S[w])``, ``L0 = lg(R0)``,
 
     floor_ok = 2*Lw >= Ln + L0 + WEAK_FLOOR
     ratio_ok = Ls - Lw <= RECOVERY_LIMIT    (revisions 1 and 2)
-    ratio_ok = Ls - Lw <  RECOVERY_LIMIT    (revision 3)
+    ratio_ok = Ls - Lw <  RECOVERY_LIMIT    (revisions 3 and 4)
     recover  = floor_ok and ratio_ok
     weak_censored = floor_ok and not ratio_ok
 
 ``WEAK_FLOOR`` (signed) and ``RECOVERY_LIMIT`` (unsigned) come from the
 gate's table bank. The software that tunes ``RECOVERY_LIMIT`` takes it as
-the smallest log ratio that must be censored, and revision 3 follows it.
-In revisions 1 and 2 the limit is the largest ratio that is still
-recovered. The two differ only where ``Ls - Lw`` equals the limit. For
+the smallest log ratio that must be censored, and revisions 3 and 4
+follow it. In revisions 1 and 2 the limit is the largest ratio that is
+still recovered. The two differ only where ``Ls - Lw`` equals the limit. For
 example, a gate with ``Ls - Lw`` = 600 (about 2.3 octaves) is recovered at
-``RECOVERY_LIMIT`` = 600 by revisions 1 and 2 and censored by revision 3,
-which recovers it from a limit of 601 up. Since ``Ls`` >= ``Lw``, a limit
-of 0 censors every weak trip above the floor in revision 3.
+``RECOVERY_LIMIT`` = 600 by revisions 1 and 2 and censored by revisions 3
+and 4, which recover it from a limit of 601 up. Since ``Ls`` >= ``Lw``, a
+limit of 0 censors every weak trip above the floor in revisions 3 and 4.
 
-In revisions 2 and 3 every gate whose strong beat leaves with
+In revisions 2 to 4 every gate whose strong beat leaves with
 ``weak_censored`` is counted in ``CENSORED_GATES`` when that beat is
 transferred (interface specification, Censored-gate count), so that the
 software that tunes ``RECOVERY_LIMIT`` sees how often a weak trip was
@@ -222,13 +228,21 @@ R(T1) has 31 products and keeps one product of every other trip, about
 5 octaves under the strong trip, which would look like a weak trip.
 
 The floor rejects a weak trip whose coherent power is only the noise of the
-strong trip's lag products. For example, a single-trip gate at 20 dB SNR
-(signal 100, noise 1) has a noise part of about 14 in each product of
-another trip, so ``S[w]`` is about 88 and ``2*Lw`` about 12.9 octaves
-against ``Ln + L0`` = 12.7 octaves. A noise-only gate gives about 5.3
-against 6. A weak trip 10 dB under that strong one gives ``S[w]`` of about
-320 and 16.6 octaves. A ``WEAK_FLOOR`` of 2 octaves (512) separates these
-cases.
+strong trip's lag products. Take a single-trip gate at 20 dB SNR (signal
+100,000 and noise 1,000 per sample, with the noise entry at 1,000). Each
+product of another trip has a noise part of about 14,000, and ``S[w]`` is
+the largest of the three other trips' sums of 32 such parts, about 113,000
+on average. So ``2*Lw`` is about 33.3 octaves against ``Ln + L0`` = 32.5,
+and the margin ``2*Lw - (Ln + L0)`` averages +0.8 octave with a standard
+deviation of 1.0 octave. The margin hardly depends on the SNR (+0.7 to +0.8
+from 10 to 40 dB), because the noise part grows with the signal as ``R0``
+does. A noise-only gate averages -1.0 octave. A weak trip 10 dB under that
+strong one gives ``S[w]`` of about 450,000 and a margin of +4.5 octaves.
+Over 20,000 gates of each kind in the reference model, a ``WEAK_FLOOR`` of 3
+octaves (768) passes 0.35% of the single-trip gates, 93.5% of the weak trips
+and no noise-only gate, so it separates these cases. A floor of 2 octaves
+(512) passes 8.7% of the single-trip gates, which are then recovered or
+censored as if they had a weak trip.
 
 Cohering, window and forward pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,17 +427,29 @@ Tables and banks
 The code, window and rule tables and the four threshold registers live in
 flip-flops on ``clk_axi`` in two banks. The current bank (reset 0 by
 ``rst_n``) is kept in the core domain. A gate takes the current bank at
-admission and uses that bank for every table read, from admission until its
-last dealias request has been accepted (or until it is dropped). So a gate
-never sees a mix of two banks.
+admission and uses that bank for every table read, from admission until 32
+``clk`` cycles after its last dealias request has been accepted, or after
+it has been dropped. The 32 cycles cover the dealias unit's reads of the
+rule table and ``SNR_THRESHOLD``, up to 30 cycles after it takes a request.
+So a gate never sees a mix of two banks.
 
 - AXI writes to a banked table go to the idle bank (not the current one).
-  A write is refused with SLVERR, and has no effect, while a commit is
-  pending or while any gate still uses the idle bank. ``STATUS.BUSY``
-  shows that condition.
-- Writing 1 to ``CONTROL.COMMIT`` requests a commit. The core then makes the
-  idle bank current for every gate admitted afterwards, within 8 ``clk``
-  cycles. ``STATUS.COMMIT_PENDING`` is set until then.
+  A banked write goes whole to the bank that is idle when it is performed.
+  ``rst_n`` makes bank 0 current at the first ``clk`` edge after it falls,
+  so a write performed after that edge goes to bank 1. A write is refused
+  with SLVERR, and has no effect, while a commit is pending or while any
+  gate still uses the idle bank. ``STATUS.BUSY`` shows that condition.
+- Every write of 1 to ``CONTROL.COMMIT`` requests a commit of its own.
+  The core makes the idle bank current for every gate admitted afterwards
+  within 8 ``clk`` cycles of the write's completion, also when commits are
+  written back to back, so two commits written back to back leave the
+  first bank current again. ``STATUS.COMMIT_PENDING`` is set until every
+  commit written has been made, and clears at most 5 ``clk`` cycles after
+  the last is made. In revision 4 a write of 1 while two
+  commits are pending (written and not yet made) ends with SLVERR and has
+  no effect. A master cannot write commits faster than the core makes
+  them, so two are pending only while commits wait through a core reset
+  (see `Resets`_).
 - Reads of a banked table return the idle bank.
 
 Note that after a commit the old bank stays busy until its last gate has
@@ -509,8 +535,10 @@ Each gate gives one strong-trip beat, and one weak-trip beat if it is
 recovered. Strong beats leave in gate order. Weak beats leave in gate order
 among themselves, and one leaves only in a cycle in which no strong beat is
 ready, and only after its own gate's strong beat. So a strong beat may
-overtake an earlier gate's weak beat. A gate's slot is free once its last
-beat has left.
+overtake an earlier gate's weak beat. Slots are freed in gate order: a
+gate's slot is free once its last beat, and that of every earlier gate, has
+been read from the store into the output register or its queue, which hold
+up to 4 beats.
 
 A strong beat leaves within 80 cycles of its gate's last input beat
 whenever ``mom_ready`` has been high since that gate's first beat. The
@@ -550,15 +578,19 @@ Both are active low, asserted asynchronously and released through
 ``rvr_reset_sync`` (two stages) on their own clock. A flip-flop that
 launches a path into the other clock domain is reset synchronously from its
 domain's synchronized reset, so it changes only on its clock edge and the
-other domain never samples an asynchronous change. The core's reset state is
+other domain never samples an asynchronous change. From revision 4 on, so is
+every flip-flop that drives a pin of the noise macro or the write enable of
+a table flip-flop, because those tables keep their contents through a reset.
+A reset then never moves those pins between clock edges, and an entry keeps
+its old value or takes the written one whole. The core's reset state is
 passed to the register block through two ``rvr_sync`` on ``clk_axi``. The
 first (``u_core_state``) is reset by the core reset and falls with it at
 once. The second (``u_core_seen``) is reset by the register domain and
 samples the first, so the register block's logic sees the core reset two
-``clk_axi`` edges later, on its own clock. A core access handed over in those
-two cycles meets a core in reset, gets no acknowledge and ends with SLVERR.
-Its release is seen 2 ``clk_axi`` cycles after ``u_core_state`` rises, which
-is 4 cycles after ``rst_n`` rises at the pin.
+``clk_axi`` edges later, on its own clock. A core access handed over in
+those two cycles meets a core in reset, gets no acknowledge and ends with
+SLVERR. Its release is seen 2 ``clk_axi`` cycles after ``u_core_state``
+rises, which is 4 cycles after ``rst_n`` rises at the pin.
 
 Each reset must be held low for at least 4 ``s_axi_aclk`` cycles (8 ``clk``
 cycles) with both clocks running. That covers the two edges before the
@@ -571,10 +603,17 @@ start at any point of a transfer between the clocks.
 - clears the demodulator, lanes, sequencer, dealias unit, reorder store
   state and output, drops every gate in flight and every undelivered beat;
 - makes bank 0 current and clears the bank use counts,
-  ``DROPPED_GATES`` and, in revisions 2 and 3, ``CENSORED_GATES``;
-- holds ``smp_ready`` and ``mom_valid`` low until 4 cycles after release;
+  ``DROPPED_GATES`` and, in revisions 2 to 4, ``CENSORED_GATES``;
+- keeps the commits still waiting. A commit whose write became complete
+  less than 7 ``clk`` cycles before ``rst_n`` falls, or while the core is in
+  reset, is made when the core leaves reset (at the third ``clk`` edge
+  after ``rst_n`` rises, and in revision 4 a second one 6 cycles later).
+  One that became complete earlier has been made, and the reset then makes
+  bank 0 current;
+- holds ``smp_ready`` and ``mom_valid`` low until 4 cycles after release,
+  and ``smp_ready`` is first high at the sixth ``clk`` edge after release;
 - makes AXI accesses to the core domain (``NOISE``, ``DROPPED_GATES``,
-  and in revisions 2 and 3 ``CENSORED_GATES``)
+  and in revisions 2 to 4 ``CENSORED_GATES``)
   complete with SLVERR and no effect from the register block's next cycle
   until 4 ``s_axi_aclk`` cycles after release. An access already handed to
   the core when the reset starts may or may not have taken effect and ends
@@ -585,9 +624,13 @@ The table flip-flops and every AXI transfer to the register domain go on.
 ``s_axi_aresetn`` alone:
 
 - clears the AXI4-Lite slave (outstanding transfers are lost, the chip's
-  master being reset with it), a pending commit request, and holds every
-  ``s_axi_`` ready and valid output low until 2 ``s_axi_aclk`` cycles
-  after release;
+  master being reset with it) and the commits that the core has not yet
+  taken, and holds every ``s_axi_`` ready and valid output low until 2
+  ``s_axi_aclk`` cycles after release. The core takes a commit at the
+  ``clk`` edge after its write is answered, so a commit is lost only if
+  the reset falls before that answer (less than one ``s_axi_aclk`` cycle
+  after the write becomes complete) or while the commit waits through a
+  core reset. ``STATUS.CURRENT_BANK`` shows the outcome;
 - keeps both table banks and the current bank. The core goes on, and its
   gates keep their tables. ``DROPPED_GATES`` and ``CENSORED_GATES`` keep
   their counts.
@@ -644,6 +687,10 @@ is tied high and the BIST inputs inactive in the wrappers.
 
 Physical plan
 -------------
+
+Revision 4 is laid out in the compact outline (Compact outline, below),
+which keeps this plan's macro order, pins, grid and clocking in a smaller
+die. The released outline, described first, carries releases 1.0 to 1.3.
 
 Outline. The outline is sized from the first synthesis with every
 flip-flop counted as a scan flip-flop (14.5 um2 more each), at 62%
@@ -716,21 +763,22 @@ the block and the moments 2.6 ns. AXI4-Lite has 6.4 ns each way against
 three pipeline stages. The clock insertion delay is at most 3.0 ns at the
 slow corner from the ``clk`` pin to every sink, macro clock pins included.
 
-Compact derivative (release 2.0)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Compact outline
+~~~~~~~~~~~~~~~
 
-The derivative lays out revision 3's netlist, synthesized whole from the
-frozen RTL with the patches of both ECOs, in a smaller outline. Its
-function, ports, clocks, modes, constraints and limits are release 1.3's;
-only the die-area goal differs (at most 4,900,000 um2, 10% below release
-1.3). The two outlines side by side:
+The compact outline carries revision 4's netlist, synthesized whole from
+the frozen RTL with the patches of revisions 2 to 4. Its ports, clocks,
+modes, constraints and limits are the block's, and only the die-area goal
+differs (at most 4,900,000 um2, 10% below the released outline). Release
+2.0 laid out revision 3 in the same outline. The two outlines side by
+side:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Released outline (releases 1.0 to 1.3)
-     - Compact derivative (release 2.0)
+     - Compact outline (revision 4)
    * - how the outline was fixed
      - 62% starting utilization, aspect about 1.3
      - die-area goal, aspect about 1.3
@@ -745,7 +793,10 @@ only the die-area goal differs (at most 4,900,000 um2, 10% below release
      - 2,521.92 x 1,942.92 um, 4,899,889 um2
    * - starting utilization (definition below)
      - 62% (release 1.0's netlist)
-     - 68.9% (revision 3's netlist)
+     - 68.6% (revision 4's netlist), fixed at 68.9% (revision 3's)
+   * - row density after routing (definition below)
+     - 68.8% (release 1.3)
+     - 76.0%
    * - lane strips
      - 2,146.2 um, 40 um gaps
      - 2,050.2 um, 8 um gaps
@@ -764,20 +815,23 @@ released ones.
 
 Starting utilization. As for the released outline, it is the cell area of
 the synthesized netlist with every flip-flop counted as a scan flip-flop
-(14.5 um2 more each), plus the macros, over the core. Revision 3's netlist
-has 2,378,697 um2 of cells and 19,361 flip-flops, 2,659,432 um2 with scan;
-with the macros' 651,180 um2 that is 3,310,612 um2 of 4,803,980 um2, 68.9%.
-The floorplan check holds the derivative to 68.9% and the released layouts
-to 62%, each within one point.
+(14.5 um2 more each), plus the macros, over the core. Revision 4's netlist
+has 2,362,064 um2 of cells and 19,362 flip-flops, 2,642,813 um2 with scan.
+With the macros' 651,180 um2 that is 3,293,993 um2 of 4,803,980 um2, 68.6%.
+The outline was fixed with revision 3's netlist at 68.9% (2,378,697 um2 of
+cells and 19,361 flip-flops). The floorplan check holds the compact
+outline to 68.9% and the released outline to 62%, each within one point.
 
 Row density. The flow cuts its rows around the macros and their 20 um
 halos, and the spare groups stand fixed in them. On those rows the legal
 placer counts the released outline's free row area at about 4.34 mm2 and
-the derivative's at about 3.90 mm2. The same cells, about 2.99 mm2 after
-the global route's repair, fill 68.8% of the released rows and 76.6% of
-the derivative's: the free row area falls by a third. The derivative
-gains about 0.07 mm2 of rows over a plain shrink of the released
-arrangement, by closing the lane strips' gaps.
+the compact outline's at about 3.90 mm2. Revision 4's cells, 2,957,688 um2
+after the global route's repair, fill 76.0% of the compact rows, where
+release 1.3's filled 68.8% of the released ones, so the free row area falls
+by about a third. Sign-off counts 2,987,967 um2
+of cells in the routed layout. The compact outline gains about 0.07 mm2 of
+rows over a plain shrink of the released arrangement, by closing the lane
+strips' gaps.
 
 Macros. The arrangement follows the data flow, as in the released
 outline, and is set for the smaller core rather than scaled:
@@ -806,19 +860,20 @@ outline, and is set for the smaller core rather than scaled:
   width.
 
 Pins. The pins keep their released edges, layers and order, so that chip
-integration only places the block anew. The derivative places them from
+integration only places the block anew. The pins stage places them from
 release 1.3's pin plan: each edge's pins start at the start of its region
 (the same regions as in the released outline, between the strips), keep
 their released spacing where the region is long enough, and give up an
 even share of the room beyond two tracks between neighbours where it is
-not (the west edge's to 93%, the north edge's to 90%). Sign-off holds the
-edges and order to release 1.3's layout.
+not (the west edge's to 93%, the north edge's to 90%). The pin-plan check
+holds the routed layout's edges, layers, pin shapes and order to that plan.
 
 Power grid and feed points. The grid has the released layers, widths and
 pitches. The chip's TopMetal2 straps keep their pitch (integration notes,
-Power), so the derivative has its own feed points, where those straps
-cross its TopMetal1 straps: 330 for each of VDD and VSS.
+Power), so the compact outline has its own feed points, where those
+straps cross its TopMetal1 straps: 330 for each of VDD and VSS.
 
-Spare cells. The spare grid keeps its pitch, reach and group contents:
-112 groups, every site within 182 um of one.
+Spare cells. The spare grid keeps its pitch, reach and group contents.
+Revision 4's layout has 112 groups, and every site is within 181.4 um of
+one.
 
