@@ -423,9 +423,9 @@ margins: $(ROUTED) $(LAYOUT_FLOW)/8_place_report.stamp
 	    $(if $(filter eco2,$(LAYOUT)),--eco $(ECO2_FLOW) --eco-global-route eco2_2_global_route --eco-final eco2_3_detail_route) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 
-# Hand-off views in build/views, written from ECO 2's routed layout, each checked after its check has
+# Hand-off views in build/compact_views, written from revision 4's routed layout, each checked after its check has
 # been seen to reject a broken copy
-# Revision 1's views, from LAYOUT=release, go to build/release_views, and ECO 1's to build/eco1_views.
+# The views of release 1.3's layouts go to build/views (LAYOUT=eco2), build/eco1_views and build/release_views.
 VIEWS := $(if $(filter release,$(LAYOUT)),build/release_views,$(if $(filter eco,$(LAYOUT)),build/eco1_views,$(if \
 	$(filter compact,$(LAYOUT)),build/compact_views,build/views)))
 VIEW_LOGS := $(VIEWS)_logs

@@ -1,15 +1,17 @@
 Layout flow
 ===========
 
-The block goes from RTL to a merged GDS in one make call, ``make final
-gds``, in about four minutes on 8 threads. Each stage reads the database of
-the stage before it from ``build/flow``, saves its own database and DEF,
+The block goes from RTL to a merged GDS in one make call, ``make
+compact``, which lays out revision 4 in the compact outline (Compact
+outline, below). Each stage reads the database of the stage before it from
+its flow folder (``build/compact/flow``), saves its own database and DEF,
 and is redone only when the content of one of its inputs changes. The
 thread count is pinned (``THREADS``, 8 by default), and the same commit
 gives the same DEF byte for byte. This page is for a new colleague who has
 to change the flow. The physical plan itself is in the specification
 (Physical plan), and the settings of every stage are in
-``flow/settings.tcl``, in stage order.
+``flow/settings.tcl``, in stage order, with the compact outline's own
+figures in ``flow/compact.tcl``.
 
 Stages
 ------
@@ -32,18 +34,18 @@ Stages
        gates kept, no scan flip-flops yet.
    * - 1 floorplan
      - ``floorplan.tcl``
-     - The frozen outline, rows and tracks. The outline was sized at 62%
-       with every flip-flop counted as a scan flip-flop; the derivative's
-       is given in sites and rows.
+     - The frozen outline, rows and tracks. The released outline was
+       sized at 62% with every flip-flop counted as a scan flip-flop; the
+       compact outline is given in sites and rows.
    * - 2 macros
      - ``macros.tcl``
      - The three SRAM strips, flush with the south and north core edges
-       and at mid height, with a 20 um halo and 40 um gaps (the
-       derivative: 8 um in the lane strips, 60 um in the centre strip).
+       and at mid height, with a 20 um halo and 40 um gaps (compact
+       outline: 8 um in the lane strips, 60 um in the centre strip).
    * - 3 pins
      - ``pins.tcl``
-     - Signal pins by edge as the specification gives them; the derivative
-       follows release 1.3's pin plan.
+     - Signal pins by edge as the specification gives them; the compact
+       outline follows release 1.3's pin plan.
    * - 4 scan swap
      - ``scan_swap.tcl``
      - Every flip-flop becomes its scan twin before placement, so the
@@ -55,7 +57,7 @@ Stages
    * - 6 global placement
      - ``global_place.tcl``
      - Timing- and routability-driven placement at a density of 0.68
-       (the derivative: 0.75, routability target 0.85).
+       (compact outline: 0.75, routability target 0.85).
        The pin-dense a22oi, nand4 and nor4 cells keep one free site
        beside them in this and every later placement step.
    * - 6 spares
@@ -106,10 +108,11 @@ The base layout carries spare cells so that a fix after tape-out can be
 made in metal alone. The spare stage runs after global placement, when
 the cells' rough places are known and before the scan chains, the ties and
 the clock tree are made. It reads the rows, the SRAMs and their halos from
-the database, places 118 groups and fixes them, and detailed placement
-then moves the functional cells out of their way.
+the database, places the groups and fixes them, and detailed placement
+then moves the functional cells out of their way. It places 112 groups in
+revision 4's layout and 118 in the released outline.
 
-Each group holds 15 spares and their ties, in three rows 24.5 um wide:
+Each group holds 14 spares and five ties, in three rows 24.5 um wide:
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +148,24 @@ row, the rows offset by half of that. On open rows this keeps every site
 within 155 um of a group's centre (Manhattan). A grid point that falls on
 an SRAM or its halo moves to the nearest free rows, and the stage then
 adds a group wherever a site is still more than 188 um from one, which
-took 10 groups at the core's corners and the strips' ends. The worst site
-is 167 um from a group, against the 200 um that a metal-only fix should
-have to reach. ``make spares`` measures it again on each final layout.
+took 10 groups at the core's corners and the strips' ends of the released
+outline. The worst site is 181.4 um from a group in revision 4's layout
+(167 um in the released outline), against the 200 um that a metal-only
+fix should have to reach. ``make spares`` measures it again on each final
+layout.
 
 Logic spares have open outputs. The spare flip-flop takes the clock of
-the flip-flops around its group, so 7 groups in the register block's
-region take ``clk_axi`` and the others ``clk``, always from the ungated
-root net, so the tree gives each a leaf of its own. Its ``D`` is tied low,
-its scan enable is the nearest flip-flop's leaf of the ``scan_en`` tree,
-and the scan stage puts it on the nearest chain of its clock. Scan then
-tests it like any other register, and a fix that uses it finds it clocked
-and testable.
+the flip-flops around its group, so the groups in the register block's
+region (9 in revision 4's layout) take ``clk_axi`` and the others ``clk``,
+always from the ungated root net, so the tree gives each a leaf of its own.
+Its ``D`` is tied low, its scan enable is the nearest flip-flop's leaf of
+the ``scan_en`` tree, and the scan stage puts it on the nearest chain of
+its clock. Scan then tests it like any other register, and a fix that
+uses it finds it clocked and testable.
 
-The groups add 2,242 cells and 31,900 um2, 1.1% of the cell area. The
-``cells`` limit counts the synthesized netlist, which they do not change.
+In the released outline the groups add 2,242 cells and 31,900 um2, 1.1%
+of the cell area, and in revision 4's layout 2,128 cells. The ``cells``
+limit counts the synthesized netlist, which they do not change.
 The tie stage gives every functional constant load a tie of its own, which
 would split the spare ties too, so it marks them untouchable while it
 works and checks afterwards that each still drives what it drove.
@@ -390,8 +396,9 @@ which gave the signed-off DEF byte for byte. The sign-off figures of
 stopped after them, once the margin schedule had failed on them.
 
 ``make margins`` judges each stage's reading, less its margin, against
-the flow's routed block and, where ``build/signoff`` holds a run of the
-same layout, sign-off's slack, and fails where a stage is still more
+the flow's routed block and, where the layout's sign-off folder
+(``build/signoff_compact`` for revision 4's) holds a run of the same
+layout, sign-off's slack, and fails where a stage is still more
 optimistic. In its table, *less* is the stage's slack less its margin,
 and *seen* is the stage's slack less that of the reference beside it.
 
@@ -422,16 +429,99 @@ the sign-off run of its release record):
     extracted      fast       0.042    0.100   -0.058      0.039   0.003  ok
     margin_schedule: pass
 
+Compact outline
+---------------
+
+Revision 4's layout, the one handed off, places its whole synthesis in an
+outline 10% smaller than the released one. ``make compact`` applies the
+patches of revisions 2, 3 and 4 (``eco/``, ``eco/rev3`` and ``eco/rev4``)
+in turn to copies of the sources in ``build/rev4/src``, synthesizes the
+result whole into ``build/rev4/synth``, copies the netlist with its
+synchronizer and register lists into ``build/compact/flow`` and runs the
+same stage scripts there, from the floorplan to GDS, in about three and a
+half minutes. Its stages get ``LAYOUT_SETTINGS=flow/compact.tcl``, which
+``flow/common.tcl`` reads after ``flow/settings.tcl``, so the compact
+outline's figures replace the released ones and nothing else differs.
+``LAYOUT=compact``, the default, points every measurement, ``make
+signoff-early`` and the views at this layout, and
+``signoff/lonato_rvr_compact.toml`` signs it off. ``make signoff`` builds
+the layout and runs its sign-off beside every measurement.
+
+The compact outline's physical plan, with its starting utilization, row
+density and the reasons for its macro arrangement, is in the
+specification (Physical plan, Compact outline). In the flow:
+
+- The outline is fixed by the die-area goal. ``core_grid`` gives the core as
+  5,212 sites by 508 rows, counted in database units, since the released
+  way (an outline in microns rounded up to whole sites and rows) rounded
+  2,501.76 um up to 5,213 sites and would have missed the goal.
+- The macros stage takes its gaps from ``macro_gap`` (lane strips, 8 um)
+  and ``centre_macro_gap`` (centre strip, 60 um), and the centre strip's
+  place from ``centre_east_gap`` (80 um).
+- The pins stage places the pins from ``pin_plan``
+  (``flow/pin_plan.txt``), which ``scripts/pin_plan.py`` wrote from
+  release 1.3's routed DEF. ``make pin-plan`` checks the routed layout's
+  pins against the plan for edges, layers, shapes and order along each
+  edge, leaving out their places (``--order``), after a copy of the plan
+  with two pins swapped has failed. Placed anew without the plan, 244 pins
+  came out of their released order.
+- The global-route stage reads the overflow row of ``signoff/pending``
+  that starts with its own configuration's name (``signoff_name``), so an
+  overflow left open for this layout opens nothing for the released
+  layouts.
+- Placement density and the routability target are set again (0.75 and
+  0.85), since the padded scan netlist alone fills about 70% of the
+  compact outline's rows at global placement.
+- Every repair keeps a hold margin of 0.11 ns instead of 0.1, since
+  revision 3's slow-corner hold in this outline fell by up to 0.1025 ns
+  from the clock tree and global route to sign-off. ``make margins``
+  reads both settings files for this layout, so it holds the layout to its
+  own margin.
+
+Remedies for the multiplexer areas. The lanes' multiplexers, where the
+pin-dense a22oi, nand4 and nor4 cells gather, were the released layout's
+tightest places, and the compact outline's bands are lower. Where its
+global route overflows, the remedies are taken in this order, each judged
+at global route before detailed routing starts:
+
+1. Strip positions that widen the hottest bands and remove dead space
+   between macros: the lane strips' closed gaps, the centre strip's wider
+   channels and its place near the east edge.
+2. Padding and routability targets: the padding of the pin-dense cells
+   (one site, as released) and the placer's routability target.
+3. The flow's area recovery: fewer or smaller repair buffers, within
+   release 1.2's rule that global-route repair sizes no cell down and
+   leaves no weak driver on a long wire.
+
+Revision 3 closed in this outline with the first two (``runs/compact.rst``
+records each attempt with its cause, its figures and the congestion maps),
+and revision 4 closes with the same settings. Its final global route has
+no overflow and the router reports no DRC violation.
+
+On revision 4's layout the flow reads setup +0.191 ns at the slow corner
+and hold +0.037 ns at the fast corner on the routed block, against
+sign-off's +0.271 and +0.028 ns. ``make margins`` passes, with the
+global route's setup 0.174 ns and its fast-corner hold 0.072 ns more
+optimistic than the routed block, inside the 0.35 and 0.11 ns margins.
+``make rc-correlation`` finds the 1,000 worst global-route setup paths
+within 3.14% of their extracted delays (mean 0.41%, 95th percentile
+1.11%), and the stage and a new session agree to 0.0 ps.
+
 ECO 1
 -----
 
+ECO 1 and ECO 2 make release 1.3's layouts, on the revision-1 layout that
+the stages above build in ``build/flow`` (``make final gds``). Their
+scripts, patches and make targets stay in the tree, outside ``make
+signoff`` and CI, and are run at commit b8fc512.
+
 Revision 2 is made as a functional ECO on the routed database of revision
-1, which the stages above build. For release 1.1 that was release 1.0's
-own database; for release 1.2 it is the one that the corrected global-route
-stage builds (``runs/rc-correlation.rst``), and for release 1.3 that one
-with the spare cells (``runs/spares.rst``). ``make eco`` applies the patches
-in ``eco/`` to copies of the sources, synthesizes the patched RTL once as
-the reference of the equivalence proofs, and runs five stages in
+1. For release 1.1 that was release 1.0's own database; for release 1.2 it
+is the one that the corrected global-route stage builds
+(``runs/rc-correlation.rst``), and for release 1.3 that one with the spare
+cells (``runs/spares.rst``). ``make eco`` applies the patches in ``eco/``
+to copies of the sources, synthesizes the patched RTL once as the
+reference of the equivalence proofs, and runs five stages in
 ``build/eco/flow``, each from the database of the one before. No cell of
 the start database moves, which sign-off's ``frozen`` check holds.
 
@@ -480,8 +570,9 @@ the start database moves, which sign-off's ``frozen`` check holds.
 The sign-off configuration of the ECO, ``signoff/lonato_rvr_eco1.toml``,
 has the block's limits, a ``[frozen]`` table against the revision-1
 routed DEF that the same checkout builds, and goals on the size of the change that ``runs/eco1.rst`` predicted
-before the first sign-off run. The measurements of ``make`` take
-``LAYOUT=eco`` by default and ``LAYOUT=release`` for the revision-1 layout.
+before the first sign-off run. ``LAYOUT=eco`` points the measurements of
+``make`` at the ECO's layout and ``LAYOUT=release`` at the revision-1
+layout.
 
 On the ECO's database the margin schedule is read with the ECO's global
 route and extraction in place of the release's, since the ECO redid only
@@ -533,74 +624,11 @@ prediction of ``runs/eco2.rst``. ``make base-layers`` holds the masks
 below Metal1 to ECO 1's GDS, and ``make spares LAYOUT=eco2`` lists the
 spares taken into use.
 
-Compact derivative
-------------------
-
-The derivative (release 2.0) is revision 3's netlist in an outline 10%
-smaller than the released one. ``make compact`` copies revision 3's whole
-synthesis (the netlist that ECO 2's proofs use) into ``build/compact/flow``
-and runs the same stage scripts, from the floorplan to GDS, in about four
-minutes. Its stages get ``LAYOUT_SETTINGS=flow/compact.tcl``, which
-``flow/common.tcl`` reads after ``flow/settings.tcl``, so the derivative's
-figures replace the released ones and nothing else differs. A setting that
-the released layouts also have keeps its released value there, so their
-stages do what they did; ``make released-layouts`` shows it on every run
-(below). ``LAYOUT=compact`` points every measurement, ``make signoff-early``
-and the views at the derivative, and ``signoff/lonato_rvr_compact.toml``
-signs it off.
-
-The physical plan of the derivative, with its outline, starting utilization,
-row density and the reasons for its macro arrangement, is in the
-specification (Physical plan, Compact derivative). In the flow:
-
-- The outline is fixed by the die-area goal. ``core_grid`` gives the core as
-  5,212 sites by 508 rows, counted in database units, since the released
-  way (an outline in microns rounded up to whole sites and rows) rounded
-  2,501.76 um up to 5,213 sites and would have missed the goal.
-- The macros stage takes its gaps from ``macro_gap`` (lane strips, 8 um)
-  and ``centre_macro_gap`` (centre strip, 60 um), and the centre strip's
-  place from ``centre_east_gap`` (80 um).
-- The pins stage places the pins from ``pin_plan``
-  (``flow/pin_plan.txt``), which ``scripts/pin_plan.py`` writes from
-  release 1.3's routed DEF and ``make pin-plan`` checks against it.
-  Placing them anew put 244 pins out of their released order.
-- The global-route stage reads the overflow row of ``signoff/pending``
-  that starts with its own configuration's name (``signoff_name``), so an
-  overflow left open for the derivative opens nothing for the released
-  layouts.
-- Placement density and the routability target are set again (0.75 and
-  0.85), since the padded scan netlist alone fills about 70% of the
-  derivative's rows at global placement.
-- Every repair keeps a hold margin of 0.11 ns instead of 0.1, since the
-  derivative's slow-corner hold falls by up to 0.1025 ns from the clock
-  tree and global route to sign-off. ``make margins LAYOUT=compact``
-  reads both settings files, so it holds the derivative to its own
-  margin.
-
-Remedies for the multiplexer areas. The lanes' multiplexers, where the
-pin-dense a22oi, nand4 and nor4 cells gather, were the released layout's
-tightest places, and the derivative's bands are lower. Where its global
-route overflows, the remedies are taken in this order, each judged at
-global route before detailed routing starts:
-
-1. Strip positions that widen the hottest bands and remove dead space
-   between macros: the lane strips' closed gaps, the centre strip's wider
-   channels and its place near the east edge.
-2. Padding and routability targets: the padding of the pin-dense cells
-   (one site, as released) and the placer's routability target.
-3. The flow's area recovery: fewer or smaller repair buffers, within
-   release 1.2's rule that global-route repair sizes no cell down and
-   leaves no weak driver on a long wire.
-
-The derivative closed with the first two. ``runs/compact.rst`` records
-each attempt with its cause, its figures and the congestion maps.
-
-Released layouts. Since the derivative shares every stage script with the
-released layouts, ``make released-layouts`` rebuilds nothing but holds the
-revision-1, ECO 1 and ECO 2 layouts of the build to release 1.3's record
+Released layouts. ``make released-layouts`` rebuilds nothing but holds the
+revision-1, ECO 1 and ECO 2 layouts of a build to release 1.3's record
 (``runs/release-1.3-layouts.json``): the routed DEFs' sha256 and a digest
 of each GDS layer below Metal1, taken over the GDS hierarchy. It first
 writes copies of revision 1's DEF and GDS with one cell moved by a site,
 and fails unless both are rejected. ``scripts/released_layouts.py --write``
-wrote the record from the release run's build of release 1.3. A change
-that is meant to move a released layout needs a release of its own.
+wrote the record from the release run's build of release 1.3. Like the
+ECOs, it stays outside the build and CI and is run at commit b8fc512.

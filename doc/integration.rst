@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the chip team that places Lonato-RVR. The block is
 one flat macro with its supply pins on TopMetal1 and nothing drawn on
-TopMetal2.
+TopMetal2. The macro handed off is revision 4's layout in the compact
+outline, 2521.92 by 1942.92 um, and every figure in these notes is of that
+layout unless another is named.
 
 Clocks
 ------
@@ -18,8 +20,36 @@ from ``clk``, breaks those paths, and no frequency cures it.
 
 The clock insertion delay from the ``clk`` pin to every sink is at most
 3.0 ns at the slow corner, so that the beamformer and the product former,
-which share ``clk``, can be balanced to it. The run records give the
-measured figure of each layout.
+which share ``clk``, can be balanced to it. ``make insertion`` measures it
+on the extracted layout at each corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk`` registers
+     - ``clk`` SRAM clock pins
+     - ``clk_axi`` registers
+   * - slow
+     - 1.547 to 1.699
+     - 1.005 to 1.254
+     - 1.642 to 1.668
+   * - typical
+     - 0.991 to 1.107
+     - 0.649 to 0.823
+     - 1.020 to 1.050
+   * - fast
+     - 0.674 to 0.777
+     - 0.449 to 0.586
+     - 0.672 to 0.702
+
+The SRAM clock pins are fed ahead of the registers on purpose (the
+specification, Physical plan). The worst slew in the clock
+trees at the slow corner is 0.497 ns, at the input of the ``s_axi_aclk``
+root buffer with an ``sg13g2_buf_8`` driving the port as the constraints
+assume, and 0.095 ns at a register or SRAM clock pin (``make
+clock-slew``).
 
 Resets
 ------
@@ -40,20 +70,18 @@ one VSS strap, each 10 um wide, in every 200 um of height, and with the
 5 um spacing of the kit's TM2.bR rule between straps that run side by side:
 VDD strap centres at 100 + 200 k um and VSS strap centres at 115 + 200 k um
 above the block's lower die edge. The block is fed where those straps cross
-its TopMetal1 straps of the same net (35 straps of each net, 10 rows, 350
+its TopMetal1 straps of the same net (33 straps of each net, 10 rows, 330
 feed points a net), and the static IR-drop figure of the sign-off run uses
-exactly those crossings as feed points (``signoff/feed_points.toml``, made by
-``make feed-points`` from the power grid). The block's limit is 3% per
+exactly those crossings as feed points (``signoff/feed_points_compact.toml``,
+made by ``make feed-points`` from the power grid). The block's limit is 3% per
 rail at its pins. A chip grid of a different pitch changes the feed points
 and the figure.
 
-On the layout of 8463e85 sign-off measured 117.7 mW on the sustained
-workload at the typical corner (85.3 mW internal, 32.3 mW switching and
+On revision 4's layout sign-off measured 151.4 mW on the sustained
+workload at the typical corner (108.9 mW internal, 42.5 mW switching and
 0.04 mW leakage). The activity comes from a simulation without cell
 delays, so glitch power is not in the figure. The static drop with those
-feed points was 0.091% on VDD and 0.102% on VSS (1.1 and 1.2 mV). On
-release 1.1's layout the ECO's sign-off run measured 117.8 mW and the same
-0.102% on the worse rail, and on release 1.2's 118.0 mW and 0.102%.
+feed points was 0.161% on VDD and 0.103% on VSS (1.93 and 1.23 mV).
 
 The block draws nothing on TopMetal2, and ``make tm2-spacing`` confirms
 that its GDS holds no TopMetal2 shape that could break TM2.bR.
@@ -70,11 +98,11 @@ low.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.3 the base layers carry 118 groups of spare cells, so that a
-fix after tape-out can be made in metal alone. The groups lie on a
-staggered grid about 300 um apart along rows at most 170 um apart, with
-rows of groups along each SRAM strip's edges, and every standard-cell site
-is within 167 um (Manhattan) of a group's centre. Each group holds:
+The base layers carry 112 groups of spare cells, so that a fix after
+tape-out can be made in metal alone. The groups lie on a staggered grid
+about 300 um apart along rows at most 170 um apart, with rows of groups
+along each SRAM strip's edges, and every standard-cell site is within
+181.4 um (Manhattan) of a group's centre. Each group holds:
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +122,7 @@ is within 167 um (Manhattan) of a group's centre. Each group holds:
    * - ``sdfrbp_1``
      - one
      - ``D`` tied low, ``RESET_B`` tied high, clocked from an ungated leaf
-       of ``clk`` (``clk_axi`` in the register block's region, 7 groups),
+       of ``clk`` (``clk_axi`` in the register block's region, 9 groups),
        on the nearest scan chain of its clock
    * - ``tielo``, ``tiehi``
      - four, one
@@ -104,10 +132,11 @@ Instances are named ``spare_gNNN_<cell>`` (the two comparators
 ``xnor2_1_a`` and ``xnor2_1_b``), their ties ``spare_gNNN_tielo_K`` and
 ``spare_gNNN_tiehi_0``. ``make spares`` lists every group with its place,
 every spare as tied or used with its nets, and the largest distance from a
-site to a group, from the final DEF of the layout that ``LAYOUT`` names.
+site to a group, from the final DEF of the layout that ``LAYOUT`` names
+(revision 4's by default).
 
 A metal-only change is made on a copy of the routed database, as ECO 2
-does it (``flow/eco2_*.tcl``):
+did it on release 1.3's layout (``flow/eco2_*.tcl``):
 
 1. Find the points to change by function in the layout's netlist, never by
    name, and choose spares of the nearest groups. Predict the spares, the
@@ -124,9 +153,9 @@ does it (``flow/eco2_*.tcl``):
 4. Prove the routed netlist equal to the new RTL. The spare flip-flops that
    only the scan chains read are left out of the proof's copy of the
    netlist; one taken into use stays in it.
-5. Compare the new GDS with the old below Metal1 (``make base-layers``),
-   which must find no difference, and run the whole sign-off with
-   ``keep = ["base_layers", "pins", "pin_order", "outline"]``.
+5. Compare the new GDS with the old below Metal1, as ``make base-layers``
+   does for ECO 2, which must find no difference, and run the whole
+   sign-off with ``keep = ["base_layers", "pins", "pin_order", "outline"]``.
 
 A spare flip-flop that is taken into use keeps its scan connection, so the
 chain it sits on still shifts, and its reset can be moved from the tie to
@@ -139,8 +168,14 @@ Pins
 
 The sample input is on the west edge between the SRAM strips, the moment
 output and the scan outputs on the east edge above the centre strip, and
-AXI4-Lite on the north edge east of the north strip. The abstract view
-(LEF) of the hand-off gives exact positions.
+AXI4-Lite on the north edge east of the north strip. Every signal pin is
+on the same edge and layer as in release 1.3's layout, and the pins of each
+edge come in the same order (``make pin-plan`` holds them to release 1.3's
+plan). Their places differ. Each edge's pins start at the start of its
+region and keep release 1.3's spacing where the region is long enough, and
+the west and north edges' pins are drawn a little closer together (the
+specification, Physical plan, gives the rule). The abstract view (LEF) of
+the hand-off gives exact positions.
 
 Metal fill
 ----------
@@ -148,11 +183,11 @@ Metal fill
 The block's GDS carries no metal fill: its rows are filled with filler
 and decap cells, but no fill shapes are drawn on Metal1 to TopMetal2. The
 kit's density rules are chip rules, judged after fill, and sign-off leaves
-them out unless asked. Asked once, on the derivative's GDS (a trial
-configuration with the density rules on and the extra rules off, on the
-working build of f0da90c, whose derivative is release 2.0's), they found
-the block below every minimum global density of the routing layers and
-passed every maximum:
+them out unless asked. They were asked once, on release 2.0's layout of
+revision 3 in the same compact outline (a trial configuration with the
+density rules on and the extra rules off, on the working build of
+f0da90c), and found that layout below every minimum global density of the
+routing layers and inside every maximum:
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +227,9 @@ passed every maximum:
 
 Metal2 to Metal5 are also below 25% in all 24 of the 800 by 800 um
 windows, by up to 15.4 points (Metal5, 9.6%). Metal1's windows, the
-active and gate-poly densities and every maximum passed. The released
-layouts were not measured; they have the same cells, grid and router
-settings in a die 11% larger.
+active and gate-poly densities and every maximum passed. Revision 4's
+layout was not measured. It has the same outline, power grid and router
+settings.
 
 So the chip's fill must cover the block's area on every metal layer,
 TopMetal2 included, beside the chip's TopMetal2 grid. The abstract view
@@ -204,21 +239,15 @@ there and the chip fails the density rules. Fill the merged GDS instead,
 keeping the kit's fill spacing to the block's shapes. The block's timing
 and IR-drop figures were signed off without fill: the coupling
 capacitance that fill adds is not in them, and the setup slack at the
-slow corner (+0.312 ns released, +0.328 ns for the derivative) is what
-remains to absorb it.
+slow corner (+0.271 ns) is what remains to absorb it.
 
 Hand-off views
 --------------
 
-``make views LAYOUT=eco2`` writes the views below into ``build/views``
-from the routed layout of release 1.3 (ECO 2, revision 3), rebuilding the
-layout first where its inputs changed, and then checks each of them. The
-port figures below come from those views. Views of revision 1 are written
-into ``build/release_views`` by ``make views LAYOUT=release`` and those of
-ECO 1 into ``build/eco1_views`` by ``make views``, or from a checkout of an
-earlier release, and are checked the same way; release 1.0's figures in these notes are those of
-the layout of commit 8463e85, which eb0b469 builds byte for byte. All
-releases have the same pins, outline and abstract.
+``make views`` writes the views below into ``build/compact_views`` from
+revision 4's routed layout, rebuilding the layout first where its inputs
+changed, and then checks each of them. The port figures below come from
+those views.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +291,9 @@ netlist with its clock tree.
 Abstract
 ~~~~~~~~
 
-The macro is the die, 2654.88 by 2052.54 um, with its core 10.08 um inside
-the west and east edges and 11.34 um inside the south and north edges.
-Every signal pin is a rectangle at the die edge.
+The macro is the die, 2521.92 by 1942.92 um (4,899,889 um2), with its core
+10.08 um inside the west and east edges and 11.34 um inside the south and
+north edges. Every signal pin is a rectangle at the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +313,7 @@ Every signal pin is a rectangle at the die edge.
      - ``s_axi_*``, ``s_axi_aclk`` included
      - Metal2 or Metal4
    * - whole height
-     - ``VDD`` and ``VSS``, 35 straps each
+     - ``VDD`` and ``VSS``, 33 straps each
      - TopMetal1
 
 Metal1 to TopMetal1 are obstructed over the whole outline, so the chip
@@ -327,7 +356,7 @@ The models leave out:
   Checks),
 - any difference between sign-off's own extraction and the flow's, which
   the corner SPEFs share with the models (on this layout sign-off read
-  setup 32 ps better and hold 9 ps worse than the flow).
+  setup 80 ps better and hold 9 ps worse than the flow).
 
 ``mom_data[69:0]`` are tied low and ``s_axi_wdata[31:16]`` are not read,
 so the models have no arcs on them.
@@ -335,27 +364,25 @@ so the models have no arcs on them.
 The resets need care. The block bounds ``rst_n`` and ``s_axi_aresetn`` by a
 ``set_max_delay`` that ignores clock latency (3.2 and 6.4 ns), and the
 models can only state that as a setup arc against the clock pin, which
-counts the clock insertion delay as gain. Measured on the layout of
-77f1c2c, which has the same placement and clock tree, at the slow corner
-those arcs read 1.40 ns (``rst_n``) and 1.50 ns (``s_axi_aresetn``) earlier than the
-flat layout. Flat, the reset paths from the pins into the reset
-synchronizers take 0.36 ns (``rst_n``) and 0.74 ns (``s_axi_aresetn``) of
-their bounds at the slow corner, and 0.15 and 0.30 ns at the fast corner.
-The chip should time its reset wires with these figures instead of the
-model arcs.
+counts the clock insertion delay as gain. The chip should therefore time
+its reset wires on the flat netlist with the SPEF and the functional SDC
+instead of the model arcs. On the revision-1 layout of 77f1c2c the arcs read
+1.40 ns (``rst_n``) and 1.50 ns (``s_axi_aresetn``) earlier than the flat
+layout at the slow corner, and the flat reset paths from the pins into the
+reset synchronizers took 0.36 and 0.74 ns of their bounds (0.15 and
+0.30 ns at the fast corner). They have not been measured on revision 4's
+layout.
 
-The port figures of the flat layout of release 1.3 (ECO 2) at zero port
-delay and without clock uncertainty are given below in ns, as ``python3
-scripts/port_table.py build/views_logs`` writes them from the port timing
-of ``make views``. Against release 1.2 the spare groups moved some of the
-port logic, and the slow-corner figures moved by -567 to +641 ps: the
-largest setup of the ``smp_`` inputs fell by 185 ps and of the ``s_axi_``
-inputs by 567 ps, ``smp_ready``'s late clock-to-output grew by 641 ps
-(3.836 ns, where its flip-flop now reaches the port through a buffered net
-of 0.19 pF), and that of the ``mom_`` and ``s_axi_`` outputs by 242 and
-163 ps. Sign-off's port budgets hold for every port at every corner. For
-each group the setup and hold are the largest over its inputs, the late clock-to-output the largest
-over its outputs and the early one the smallest.
+The port figures of the flat layout at zero port delay and without clock
+uncertainty are given below in ns, as ``python3 scripts/port_table.py
+build/compact_views_logs`` writes them from the port timing of ``make
+views``. For each group the setup and hold are the largest over its
+inputs, the late clock-to-output the largest over its outputs and the
+early one the smallest. The largest setup of the ``s_axi_`` inputs is
+``s_axi_rready``'s, whose bound is 12.90 - 6.4 ns less the uncertainty,
+and the other AXI inputs need 0.454 ns at most at the slow corner. Against
+release 2.0's layout the slow-corner figures moved by -166 to +216 ps.
+Sign-off's port budgets hold for every port at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -368,34 +395,34 @@ over its outputs and the early one the smallest.
      - fast
    * - ``smp_`` inputs
      - setup / hold
-     - 0.455 / 1.213
-     - 0.211 / 0.771
-     - 0.089 / 0.515
+     - 0.437 / 0.975
+     - 0.180 / 0.650
+     - 0.028 / 0.480
    * - ``mom_ready``
      - setup / hold
-     - 0.981 / 0.951
-     - 0.560 / 0.624
-     - 0.324 / 0.435
+     - 0.944 / 0.962
+     - 0.524 / 0.648
+     - 0.299 / 0.467
    * - ``s_axi_`` inputs
      - setup / hold
-     - 2.479 / 1.065
-     - 1.463 / 0.677
-     - 0.889 / 0.471
+     - 3.629 / 1.084
+     - 2.068 / 0.686
+     - 1.241 / 0.455
    * - ``smp_ready``
      - clock-to-output, late / early
-     - 3.836 / 3.310
-     - 2.351 / 2.014
-     - 1.509 / 1.304
+     - 3.458 / 3.052
+     - 2.145 / 1.889
+     - 1.404 / 1.247
    * - ``mom_`` outputs
      - clock-to-output, late / early
-     - 2.675 / 2.157
-     - 1.675 / 1.360
-     - 1.107 / 0.908
+     - 2.391 / 1.983
+     - 1.537 / 1.281
+     - 1.049 / 0.882
    * - ``s_axi_`` outputs
      - clock-to-output, late / early
-     - 3.471 / 2.127
-     - 2.100 / 1.328
-     - 1.340 / 0.886
+     - 3.090 / 2.006
+     - 1.894 / 1.252
+     - 1.226 / 0.831
 
 Checks
 ~~~~~~
@@ -431,8 +458,8 @@ any check fails.
      - the die-area shape equals the LEF size, every LEF pin rectangle is a
        pin shape of the GDS on the same layer and no other pin shape
        exists, and each label lies on its own pin
-     - the abstract with ``mom_valid`` and ``smp_ready`` swapped, and 10.08
-       um taller
+     - the abstract with ``mom_valid`` and ``smp_ready`` swapped, and with
+       a size of 2654.88 by 2062.62 um
 
 For the timing models, ``make views`` times the ports twice at each corner,
 once on the flat netlist with the corner's SPEF and once on the corner's model in a
@@ -455,17 +482,17 @@ which together explain the few picoseconds seen. 10 ps is a fifth of the
 50 ps hold uncertainty and a twentieth of the 200 ps setup uncertainty, so
 a model within it cannot hide a port miss that the chip's own uncertainty
 would not cover. The broken model with the displaced load point is off by
-up to 32 ps in 324 figures and fails.
+up to 38.5 ps in 292 figures and fails.
 
-With the drivers a further difference appears that no table can remove. A
-driver sees the model's pin as one lumped capacitance, where the flat
-layout shields part of the net behind its wire resistance. The
-``sg13g2_buf_8`` at ``clk``, for example, took 83 ps into the model's
-0.13 pF and 62 ps into the flat root net on the layout of 77f1c2c, and the later clock moves every
-arc of that clock. We allow 40 ps there, which still leaves 10 ps of the
-50 ps hold uncertainty. The chip should keep in mind that, with such
-drivers, the models read input setup and the early clock-to-output up to
-26 ps optimistic at the slow corner.
+With the drivers a further difference can appear that no table removes.
+A driver sees the model's pin as one lumped capacitance, where the flat
+layout shields part of the net behind its wire resistance. On the
+revision-1 layout of 77f1c2c, for example, the ``sg13g2_buf_8`` at
+``clk`` took 83 ps into the model's 0.13 pF and 62 ps into the flat root
+net, and the later clock moves every arc of that clock. We allow 40 ps
+there, which still leaves 10 ps of the 50 ps hold uncertainty. On revision
+4's layout the models stay within 5.1 ps of the flat layout with the
+drivers too.
 
 .. list-table::
    :header-rows: 1
@@ -479,119 +506,53 @@ drivers, the models read input setup and the early clock-to-output up to
      - Early clock-to-output (ps)
    * - slow, ideal
      - 932
-     - +4.6
+     - +4.0
      - -0.1
-     - +3.5
-     - -2.1
+     - +1.1
+     - -2.4
    * - slow, drivers
      - 932
-     - -26.3
-     - +29.1
-     - +32.4
-     - +26.2
+     - +5.1
+     - +2.9
+     - +4.1
+     - +2.7
    * - typical, ideal
      - 932
-     - +3.6
-     - -0.1
-     - +0.8
-     - -1.4
+     - +3.5
+     - +0.1
+     - +0.9
+     - -1.5
    * - typical, drivers
      - 932
-     - -20.0
-     - +22.2
-     - +22.6
-     - +19.9
+     - +4.3
+     - +2.4
+     - +3.2
+     - +2.2
    * - fast, ideal
      - 932
-     - +2.9
-     - +0.1
-     - +0.7
-     - -1.1
+     - +2.3
+     - -0.1
+     - +0.8
+     - -0.5
    * - fast, drivers
      - 932
-     - -14.5
-     - +16.0
-     - +16.3
-     - +14.4
+     - +2.9
+     - +1.8
+     - +2.6
+     - +1.6
 
-Each entry is the largest difference, model less flat. 344 more figures
-belong to ports without a path and agree as such. The figures in this
-section come from the routed layout that ``make views`` read when they were
-written, and ``make views`` prints the comparison again for every layout.
+Each entry is the largest difference, model less flat, on revision 4's
+layout. 344 more figures belong to ports without a path and agree as such.
+``make views`` prints the comparison again for every layout it writes.
 
-Compact derivative (release 2.0)
---------------------------------
+Earlier releases
+----------------
 
-Release 2.0 adds a second layout of revision 3 in a smaller outline. It
-has the same function, registers, ports, clocks, resets, test modes,
-supply pins and limits as release 1.3, so the sections above hold for it,
-with these differences:
-
-- The macro is 2521.92 by 1942.92 um (4,899,889 um2), with its core 10.08
-  um inside the left and right edges and 11.34 um inside the top and
-  bottom ones, as before.
-- Every signal pin is on the same edge and layer as in release 1.3, and
-  the pins of each edge come in the same order. Their places differ: each
-  edge's pins start at the start of its pin region, which lies between the
-  same SRAM strips as before, and keep their released spacing where the
-  region is long enough; the west and north edges' pins are drawn a little
-  closer together (the specification, Physical plan, gives the rule). Take
-  the exact places from the derivative's abstract.
-- The chip's TopMetal2 straps keep their pitch and their places relative
-  to the block's lower edge (Power above). The derivative's static drop is
-  judged at its own 660 crossings (``signoff/feed_points_compact.toml``).
-- It has 112 spare groups in place of 118, with every site within 182 um
-  of one; the metal-only procedure above applies unchanged.
-- ``make views LAYOUT=compact`` writes its views into
-  ``build/compact_views`` and checks them as described above.
-
-The derivative's port figures, on the same terms as release 1.3's above
-(``python3 scripts/port_table.py build/compact_views_logs`` after ``make
-views LAYOUT=compact``), in ns. Against release 1.3 at the slow corner the
-largest setup of the ``s_axi_`` inputs grew by 1.232 ns to 3.711 ns, all
-of it on ``s_axi_rready`` (the other AXI inputs need 0.42 ns at most, and
-``s_axi_rready``'s bound is 12.90 - 6.4 ns less the uncertainty), and the
-``smp_`` inputs' fell by 197 ps; the late clock-to-output of
-``smp_ready`` fell by 528 ps, of the ``mom_`` outputs by 329 ps and of the
-``s_axi_`` outputs by 215 ps. Sign-off's port budgets hold for every port
-at every corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 30 14 14 14
-
-   * - Ports
-     - Figure
-     - slow
-     - typical
-     - fast
-   * - ``smp_`` inputs
-     - setup / hold
-     - 0.258 / 1.045
-     - 0.094 / 0.671
-     - 0.018 / 0.450
-   * - ``mom_ready``
-     - setup / hold
-     - 1.024 / 0.746
-     - 0.591 / 0.513
-     - 0.348 / 0.383
-   * - ``s_axi_`` inputs
-     - setup / hold
-     - 3.711 / 1.128
-     - 2.083 / 0.715
-     - 1.219 / 0.477
-   * - ``smp_ready``
-     - clock-to-output, late / early
-     - 3.308 / 2.937
-     - 2.028 / 1.796
-     - 1.308 / 1.164
-   * - ``mom_`` outputs
-     - clock-to-output, late / early
-     - 2.346 / 1.906
-     - 1.493 / 1.218
-     - 1.011 / 0.829
-   * - ``s_axi_`` outputs
-     - clock-to-output, late / early
-     - 3.256 / 2.055
-     - 1.989 / 1.280
-     - 1.278 / 0.848
+Releases 1.3 and 2.0 carry the two faults that revision 4 mends (the
+specification lists them). Release 1.3's macro is revision 3 in the
+released outline, 2654.88 by 2052.54 um, with 35 supply straps of each net
+and 118 spare groups, and release 2.0 added revision 3 in the compact
+outline. Revision 4's macro has release 2.0's outline and release 1.3's
+pin edges, layers and order. The views and figures of both releases are
+built at commit b8fc512 (release 2.0 is commit 5aad3a1), where these notes
+describe them.

@@ -371,3 +371,37 @@ routed layout.
      - FAIL as expected without fill: Metal1 to TopMetal2 below their
        minimum global densities, Metal2 to Metal5 below 25% in every
        800 um window; left to the chip's fill
+   * - ``revision-4.rst``, first layout
+     - revision 4 before the third commit's refusal, working build
+     - detailed route, flow's extracted timing
+     - +0.255 (flow)
+     - 0
+     - +0.076 (flow)
+     - 0
+     - 0
+     -
+     - superseded by the refusal of a third held commit
+   * - ``revision-4.rst``
+     - 02047a2's working build
+     - GDS, whole sign-off with ``--record`` and the kit's extra DRC rules,
+       every project step
+     - +0.271
+     - 0
+     - +0.028
+     - 0 (5,250 first)
+     - 0 (862 rules)
+     - 4,899,889 um2 die, 76.0% of the rows
+     - SIGNOFF PASS, 118 min, 39.0 GiB; then bench, coverage, mutants and
+       gate simulation recorded again with the final testbench
+   * - ``weak-floor.rst``
+     - the reference model of revisions 3 and 4
+     - ``scripts/floor_statistics.py``, 20,000 gates of each kind, seed 32
+     -
+     -
+     -
+     -
+     -
+     -
+     - a floor of 3 octaves passes 0.35% of single-trip gates, 93.5% of
+       weak trips 10 dB under and no noise-only gate; the specification's
+       example corrected

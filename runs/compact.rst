@@ -4,8 +4,8 @@ Compact derivative: revision 3 in a 4.9 mm2 outline
 The derivative lays out revision 3's netlist (171,955 cells, the whole
 synthesis that ECO 2's proofs use) in a die of 4,899,889 um2, against
 release 1.3's 5,449,247 um2. The specification (Physical plan, Compact
-derivative) gives its outline and arrangement, and the flow document
-(Compact derivative) the settings and the order of the remedies. This
+outline) gives its outline and arrangement, and the flow document
+(Compact outline) the settings and the order of the remedies. This
 record gives each attempt that decided something, with its cause and fix.
 
 Every attempt ran the whole flow from the floorplan to the global route
