@@ -23,8 +23,7 @@ and changes ``ID``. Each revision changes nothing else. Release 2.0 added
 revision 3 as a full-mask layout in an outline 10% smaller than the
 released one. Revision 4 is laid out in full, from its own synthesis, in
 that compact outline (Physical plan, Compact outline) with the same ports,
-clocks, modes and limits. It is the one layout handed off, and it will be
-release 3.0.
+clocks, modes and limits. It is the one layout handed off, release 3.0.
 
 Every rule that verification needs is stated once, here or in the
 interface specification. The reference model (``model/``) implements this

@@ -405,3 +405,14 @@ routed layout.
      - a floor of 3 octaves passes 0.35% of single-trip gates, 93.5% of
        weak trips 10 dB under and no noise-only gate; the specification's
        example corrected
+   * - ``release-3.0.rst``
+     - 62e46e9, clean checkout
+     - release run, ``make signoff SIGNOFF_OPTIONS=--release``
+     - +0.271
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 4,899,889 um2 die
+     - SIGNOFF PASS with nothing open, record equal; every project step
+       passed; exit 0 in 35 min 49 s: release 3.0
