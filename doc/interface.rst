@@ -4,15 +4,15 @@ Lonato-RVR interface specification
 This is what the block shows at its ports and registers, in four revisions.
 Revision 1 is release 1.0, and revision 2 (release 1.1) adds the
 ``CENSORED_GATES`` register and changes ``ID``. Revision 3 censors a weak
-trip whose power ratio equals ``RECOVERY_LIMIT``, which revision 2 recovers,
-and changes ``ID``. Revision 4 carries out every commit written to
-``CONTROL``, where revisions 1 to 3 ignore one written while another is
-pending, keeps a noise or table entry whole when a reset meets a write of
-it, and changes ``ID``. Nothing else differs between them: ports, beats,
-order, latency and throughput are the same. Arithmetic, schedule and reset
-rules are in the specification (``doc/specification.rst``). A transfer on a
-valid/ready pair happens at a rising edge of its clock at which both are
-high.
+trip whose power ratio equals ``RECOVERY_LIMIT``, which revision 2
+recovers, and changes ``ID``. Revision 4 carries out every commit written
+to ``CONTROL`` that it answers with OKAY, where revisions 1 to 3 ignore one
+written while another is pending, keeps a noise or table entry whole when a
+reset meets a write of it, and changes ``ID``. Nothing else differs between
+them: ports, beats, order, latency and throughput are the same. Arithmetic,
+schedule and reset rules are in the specification
+(``doc/specification.rst``). A transfer on a valid/ready pair happens at a
+rising edge of its clock at which both are high.
 
 Ports
 -----
