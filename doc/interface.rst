@@ -231,7 +231,7 @@ domain.
      - RO
      - register
      - bit 0 ``CURRENT_BANK``, bit 1 ``COMMIT_PENDING`` (a commit is
-       written and not yet made), bit 2 ``BUSY``
+       pending, see specification, Tables and banks), bit 2 ``BUSY``
        (a commit is pending or a gate still uses the idle bank), bit 3
        ``CORE_RESET`` (the core is in reset as the register block sees it)
    * - 0x00C

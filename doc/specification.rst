@@ -444,11 +444,14 @@ So a gate never sees a mix of two banks.
   written back to back, so two commits written back to back leave the
   first bank current again. ``STATUS.COMMIT_PENDING`` is set until every
   commit written has been made, and clears at most 5 ``clk`` cycles after
-  the last is made. In revision 4 a write of 1 while two
-  commits are pending (written and not yet made) ends with SLVERR and has
-  no effect. A master cannot write commits faster than the core makes
-  them, so two are pending only while commits wait through a core reset
-  (see `Resets`_).
+  the last is made. In revision 4 a write of 1 while two commits are
+  pending ends with SLVERR and has no effect. A commit counts as pending
+  here, as in ``STATUS.COMMIT_PENDING``, until up to 5 ``clk`` cycles
+  after it is made. A master cannot write commits faster than the core
+  makes them, so a write of 1 finds two pending only around a core reset
+  (see `Resets`_). After a core reset that held two commits, for example,
+  a third written less than 5 cycles after the core makes the first of
+  them can be refused.
 - Reads of a banked table return the idle bank.
 
 Note that after a commit the old bank stays busy until its last gate has

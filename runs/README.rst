@@ -416,3 +416,15 @@ routed layout.
      - 4,899,889 um2 die
      - SIGNOFF PASS with nothing open, record equal; every project step
        passed; exit 0 in 35 min 49 s: release 3.0
+   * - ``held-commit-refusal.rst``
+     - revision 4's RTL, release 3.0
+     - simulation, 36 core resets that held two commits
+     -
+     -
+     -
+     -
+     -
+     -
+     - a third commit written up to 3 ``clk`` cycles after the first
+       held one is made is refused, from 4 cycles on taken; the
+       specification's sentence corrected
